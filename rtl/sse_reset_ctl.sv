@@ -1,0 +1,64 @@
+module sse_reset_ctl #(
+  parameter int STRETCH_CYCLES = 16,
+  parameter int GATE_TAIL_CYCLES = 8
+) (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic ring_clk,
+  input  logic ring_rst_n,
+  output logic core_port_enable,
+  output logic core_reset,
+  output logic core_gate_force,
+  output logic ring_port_enable
+);
+
+  logic core_sync_n;
+  logic ring_sync_n;
+  logic [$clog2(STRETCH_CYCLES)-1:0] stretch_count;
+  logic [$clog2(GATE_TAIL_CYCLES)-1:0] tail_count;
+
+  // core domain
+  sse_reset_sync u_core_sync (
+    .clk(clk),
+    .async_reset_n(rst_n),
+    .sync_reset_n(core_sync_n)
+  );
+
+  assign core_port_enable = core_sync_n;
+
+  always_ff @(posedge clk) begin
+    if (!core_sync_n) begin
+      core_reset <= 1'b1;
+      stretch_count <= '0;
+    end else if (core_reset) begin
+      stretch_count <= stretch_count + 1'b1;
+      if (stretch_count == $clog2(STRETCH_CYCLES)'(STRETCH_CYCLES - 1)) begin
+        core_reset <= 1'b0;
+      end
+    end
+  end
+
+  // the root gates stay open for a few cycles after the reset falls, so that
+  // every tile pin register behind them also sees it fall.
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      core_gate_force <= 1'b1;
+      tail_count <= '0;
+    end else if (core_gate_force) begin
+      tail_count <= tail_count + 1'b1;
+      if (tail_count == $clog2(GATE_TAIL_CYCLES)'(GATE_TAIL_CYCLES - 1)) begin
+        core_gate_force <= 1'b0;
+      end
+    end
+  end
+
+  // ring domain
+  sse_reset_sync u_ring_sync (
+    .clk(ring_clk),
+    .async_reset_n(ring_rst_n),
+    .sync_reset_n(ring_sync_n)
+  );
+
+  assign ring_port_enable = ring_sync_n;
+
+endmodule

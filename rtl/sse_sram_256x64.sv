@@ -1,0 +1,60 @@
+module sse_sram_256x64 (
+  input  logic clk,
+  input  logic reset,
+  input  logic request,
+  input  logic write,
+  input  logic [7:0] address,
+  input  logic [63:0] write_data,
+  output logic [63:0] read_data
+);
+
+  logic chip_enable;
+  logic write_enable;
+  logic read_pending;
+  logic [7:0] macro_address;
+  logic [63:0] macro_write_data;
+  logic [63:0] macro_read_data;
+
+  // request flops beside the macro
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      chip_enable <= 1'b0;
+      write_enable <= 1'b0;
+      read_pending <= 1'b0;
+    end else begin
+      chip_enable <= request;
+      write_enable <= request & write;
+      read_pending <= chip_enable & ~write_enable;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (request) begin
+      macro_address <= address;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (request & write) begin
+      macro_write_data <= write_data;
+    end
+  end
+
+  // ce_in stays low between requests, which keeps the macro idle
+  fakeram_256x64 u_macro (
+    .rd_out(macro_read_data),
+    .addr_in(macro_address),
+    .we_in(write_enable),
+    .wd_in(macro_write_data),
+    .clk(clk),
+    .ce_in(chip_enable)
+  );
+
+  // capture flops beside the macro
+  always_ff @(posedge clk) begin
+    if (read_pending) begin
+      read_data <= macro_read_data;
+    end
+  end
+
+endmodule
