@@ -14,17 +14,22 @@ def pair_words(values):
     return [values[n] | (values[n + 1] << 32) for n in range(0, len(values), 2)]
 
 
-def readout_packet(cell, factor):
-    words = [header_word(cell)] + pair_words(factor.upper_entries())
+def packet_status(saturated, readout, shift, exponent=0):
+    return int(saturated) | (int(readout) << 1) | (shift << 2) | ((exponent & 0x1F) << 8)
+
+
+def readout_packet(cell, factor, status=0):
+    words = [header_word(cell, status)] + pair_words(factor.upper_entries())
     assert len(words) == 1 + R_WORDS
     return words
 
 
-def solve_packet(cell, factor):
+def solve_packet(cell, factor, saturated, shift):
     result = solve(factor.r)
     values = result.singular_values()
     vectors = [result.v[row][col] for row in range(N) for col in range(N)]
-    words = [header_word(cell)] + pair_words(values) + pair_words(vectors)
+    status = packet_status(saturated or result.sat, False, shift, result.exponent)
+    words = [header_word(cell, status)] + pair_words(values) + pair_words(vectors)
     assert len(words) == 1 + SV_WORDS + V_WORDS
     return words, result
 
@@ -52,13 +57,16 @@ class Dwell:
 
     def packets(self):
         packets = []
+        saturated = self.saturated()
         for cell in range(CELLS):
             if not (self.solve_mask >> cell) & 1:
                 continue
             if self.readout:
-                packets.append(readout_packet(cell, self.factors[cell]))
+                status = packet_status(saturated, True, self.shift)
+                packets.append(readout_packet(cell, self.factors[cell], status))
             else:
-                words, result = solve_packet(cell, self.factors[cell])
+                words, result = solve_packet(cell, self.factors[cell], saturated, self.shift)
+                saturated = saturated or result.sat
                 self.solves[cell] = result
                 packets.append(words)
         return packets

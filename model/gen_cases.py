@@ -13,7 +13,6 @@ BEATS_A_SNAPSHOT = 4
 CHANNELS_A_BEAT = N // BEATS_A_SNAPSHOT
 COMMENT = "// written by model/gen_cases.py\n"
 FLAG_LAST = 1
-FLAG_LOW_ONLY = 2
 
 
 def sample_word(re, im):
@@ -69,7 +68,7 @@ def result_lines(packets):
     lines = []
     for packet in packets:
         for index, word in enumerate(packet):
-            flag = FLAG_LOW_ONLY if index == 0 else 0
+            flag = 0
             if index == len(packet) - 1:
                 flag |= FLAG_LAST
             lines.append(f"{flag:x}{word:016x}")
