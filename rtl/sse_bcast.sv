@@ -1,0 +1,106 @@
+module sse_bcast
+  import sse_pkg::*;
+(
+  input  logic                                    clk,
+  input  logic                                    reset,
+  input  logic                                    test_enable,
+
+  input  logic [TILES-1:0][BCAST_W-1:0]           tile_word,
+  input  logic [TILES-1:0]                        tile_valid,
+  output logic [BCAST_LANES-1:0][BCAST_W-1:0]     lane_word,
+  output logic [BCAST_LANES-1:0]                  lane_valid,
+
+  input  logic [TILES-1:0][63:0]                  xchg_out_data,
+  input  logic [TILES-1:0]                        xchg_out_valid,
+  output logic [TILES-1:0][63:0]                  xchg_in_left,
+  output logic [TILES-1:0]                        xchg_in_left_valid,
+  output logic [TILES-1:0][63:0]                  xchg_in_right,
+  output logic [TILES-1:0]                        xchg_in_right_valid
+);
+
+  logic [TILES-1:0][63:0] xchg_data;
+  logic [TILES-1:0]       xchg_valid;
+
+  // lane registers
+  for (genvar lane = 0; lane < BCAST_LANES; lane++) begin : g_lane
+    logic               lane_clock;
+    logic               source_valid;
+    logic [BCAST_W-1:0] word;
+
+    assign source_valid = tile_valid[2*lane] | tile_valid[2*lane+1];
+
+    sse_clock_gate u_gate (
+      .clk(clk),
+      .enable(source_valid | reset),
+      .test_enable(test_enable),
+      .gated_clock(lane_clock)
+    );
+
+    // the schedule never lets both tiles of a pair send in one cycle, so the
+    // even tile is simply preferred
+    always_ff @(posedge lane_clock) begin
+      if (tile_valid[2*lane]) begin
+        word <= tile_word[2*lane];
+      end else begin
+        word <= tile_word[2*lane+1];
+      end
+    end
+
+    assign lane_word[lane] = word;
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        lane_valid[lane] <= 1'b0;
+      end else begin
+        lane_valid[lane] <= source_valid;
+      end
+    end
+  end
+
+  // column exchange
+  for (genvar tile = 0; tile < TILES; tile++) begin : g_xchg
+    logic        xchg_clock;
+    logic [63:0] data;
+
+    sse_clock_gate u_gate (
+      .clk(clk),
+      .enable(xchg_out_valid[tile] | reset),
+      .test_enable(test_enable),
+      .gated_clock(xchg_clock)
+    );
+
+    always_ff @(posedge xchg_clock) begin
+      data <= xchg_out_data[tile];
+    end
+
+    assign xchg_data[tile] = data;
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        xchg_valid[tile] <= 1'b0;
+      end else begin
+        xchg_valid[tile] <= xchg_out_valid[tile];
+      end
+    end
+  end
+
+  // neighbours: left is tile t-1, right is tile t+1
+  for (genvar tile = 0; tile < TILES; tile++) begin : g_route
+    if (tile == 0) begin : g_first
+      assign xchg_in_left[tile] = '0;
+      assign xchg_in_left_valid[tile] = 1'b0;
+    end else begin : g_left
+      assign xchg_in_left[tile] = xchg_data[tile-1];
+      assign xchg_in_left_valid[tile] = xchg_valid[tile-1];
+    end
+
+    if (tile == TILES - 1) begin : g_last
+      assign xchg_in_right[tile] = '0;
+      assign xchg_in_right_valid[tile] = 1'b0;
+    end else begin : g_right
+      assign xchg_in_right[tile] = xchg_data[tile+1];
+      assign xchg_in_right_valid[tile] = xchg_valid[tile+1];
+    end
+  end
+
+endmodule
