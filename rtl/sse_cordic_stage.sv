@@ -9,18 +9,22 @@ module sse_cordic_stage #(
   input  logic                      enable,
   input  logic [1:0]                mode,
   input  logic [1:0]                given,
+  input  logic                      early_up,
+  input  logic                      given_next,
   input  logic signed [WIDTH-1:0]   x_in,
   input  logic signed [WIDTH-1:0]   y_in,
   input  logic signed [ANGLE_W-1:0] z_in,
   output logic signed [WIDTH-1:0]   x_out,
   output logic signed [WIDTH-1:0]   y_out,
   output logic signed [ANGLE_W-1:0] z_out,
-  output logic [1:0]                directions
+  output logic [1:0]                directions,
+  output logic                      next_up
 );
 
   // mode 0 rotates by the given bits, 1 vectors on the sign of y, 2 follows the sign of z
   localparam logic [1:0] VECTOR = 2'd1;
   localparam logic [1:0] DRIVE = 2'd2;
+  localparam int NEXT = STEP + 1;
 
   function automatic logic signed [ANGLE_W-1:0] arctangent(input int index);
     case (index)
@@ -46,39 +50,111 @@ module sse_cordic_stage #(
   localparam logic signed [ANGLE_W-1:0] ATAN_FIRST = arctangent(STEP);
   localparam logic signed [ANGLE_W-1:0] ATAN_SECOND = arctangent(STEP + 1);
 
-  logic                     first_up;
-  logic signed [WIDTH-1:0]  x_first;
-  logic signed [WIDTH-1:0]  y_first;
-  logic                     second_up;
-  logic signed [WIDTH-1:0]  x_second;
-  logic signed [WIDTH-1:0]  y_second;
-  logic [1:0]               chosen;
+  // first micro-rotation as addends
+  // x1 = x + x_term + x_carry and y1 = y + y_term + y_carry, a subtraction being the complement plus one
+  logic                    first_up;
+  logic signed [WIDTH-1:0] x_shifted;
+  logic signed [WIDTH-1:0] y_shifted;
+  logic signed [WIDTH-1:0] x_term;
+  logic signed [WIDTH-1:0] y_term;
+  logic                    x_carry;
+  logic                    y_carry;
 
-  // first micro-rotation, direction known at the start of the cycle
-  assign first_up = (mode == VECTOR && VECTORING != 0) ? y_in[WIDTH-1] : given[0];
-  assign x_first = first_up ? x_in - (y_in >>> STEP) : x_in + (y_in >>> STEP);
-  assign y_first = first_up ? y_in + (x_in >>> STEP) : y_in - (x_in >>> STEP);
+  assign x_shifted = x_in >>> STEP;
+  assign y_shifted = y_in >>> STEP;
+  assign x_term = first_up ? ~y_shifted : y_shifted;
+  assign y_term = first_up ? x_shifted : ~x_shifted;
+  assign x_carry = first_up;
+  assign y_carry = !first_up;
 
-  // second micro-rotation
+  // The second micro-rotation needs x1 >>> NEXT and y1 >>> NEXT. These are taken apart as the shifted
+  // addends plus the carry out of their low NEXT bits, so that both micro-rotations become one sum of
+  // four words and only one carry chain remains in the cycle. This holds while no value leaves the
+  // 22-bit register, which the arithmetic guarantees.
+  logic [NEXT:0]           x_low;
+  logic [NEXT:0]           y_low;
+  logic                    x_low_carry;
+  logic                    y_low_carry;
+  logic signed [WIDTH-1:0] x_next;
+  logic signed [WIDTH-1:0] y_next;
+  logic signed [WIDTH-1:0] x_term_next;
+  logic signed [WIDTH-1:0] y_term_next;
+
+  assign x_low = {1'b0, x_in[NEXT-1:0]} + {1'b0, x_term[NEXT-1:0]} + (NEXT + 1)'(x_carry);
+  assign y_low = {1'b0, y_in[NEXT-1:0]} + {1'b0, y_term[NEXT-1:0]} + (NEXT + 1)'(y_carry);
+  assign x_low_carry = x_low[NEXT];
+  assign y_low_carry = y_low[NEXT];
+  assign x_next = x_in >>> NEXT;
+  assign y_next = y_in >>> NEXT;
+  assign x_term_next = x_term >>> NEXT;
+  assign y_term_next = y_term >>> NEXT;
+
+  // carries of the second micro-rotation, up and down
+  logic [1:0] x_up_carry;
+  logic [1:0] x_down_carry;
+  logic [1:0] y_up_carry;
+  logic [1:0] y_down_carry;
+
+  assign x_up_carry = 2'd2 + 2'(x_carry) - 2'(y_low_carry);
+  assign x_down_carry = 2'(x_carry) + 2'(y_low_carry);
+  assign y_up_carry = 2'(y_carry) + 2'(x_low_carry);
+  assign y_down_carry = 2'd2 + 2'(y_carry) - 2'(x_low_carry);
+
+  logic                    second_up;
+  logic signed [WIDTH-1:0] x_second;
+  logic signed [WIDTH-1:0] y_second;
+
   generate
     if (VECTORING != 0) begin : double_step
-      logic signed [WIDTH-1:0] x_up;
-      logic signed [WIDTH-1:0] y_up;
-      logic signed [WIDTH-1:0] x_down;
-      logic signed [WIDTH-1:0] y_down;
+      logic signed [WIDTH-1:0] y_first_up;
+      logic signed [WIDTH-1:0] y_first_down;
+      (* keep *) logic signed [WIDTH-1:0] x_up;
+      (* keep *) logic signed [WIDTH-1:0] x_down;
+      (* keep *) logic signed [WIDTH-1:0] y_up;
+      (* keep *) logic signed [WIDTH-1:0] y_down;
 
-      // both directions are computed, the sign of the first result selects
-      assign x_up = x_first - (y_first >>> (STEP + 1));
-      assign y_up = y_first + (x_first >>> (STEP + 1));
-      assign x_down = x_first + (y_first >>> (STEP + 1));
-      assign y_down = y_first - (x_first >>> (STEP + 1));
-      assign second_up = (mode == VECTOR) ? y_first[WIDTH-1] : given[1];
+      // The four sums are kept as nets because synthesis otherwise moves the late sign select in front of
+      // them, which puts a second carry chain back in the path. y1 is formed for both first directions so
+      // that its sign does not wait for the first one.
+      assign y_first_up = y_in + x_shifted;
+      assign y_first_down = y_in - x_shifted;
+      assign second_up = (mode == VECTOR) ? (first_up ? y_first_up[WIDTH-1] : y_first_down[WIDTH-1]) : given[1];
+      assign x_up = x_in + x_term + ~y_next + ~y_term_next + WIDTH'(x_up_carry);
+      assign x_down = x_in + x_term + y_next + y_term_next + WIDTH'(x_down_carry);
+      assign y_up = y_in + y_term + x_next + x_term_next + WIDTH'(y_up_carry);
+      assign y_down = y_in + y_term + ~x_next + ~x_term_next + WIDTH'(y_down_carry);
       assign x_second = second_up ? x_up : x_down;
       assign y_second = second_up ? y_up : y_down;
     end else begin : single_step
+      logic signed [WIDTH-1:0] y_part;
+      logic signed [WIDTH-1:0] y_term_part;
+      logic signed [WIDTH-1:0] x_part;
+      logic signed [WIDTH-1:0] x_term_part;
+
       assign second_up = given[1];
-      assign x_second = second_up ? x_first - (y_first >>> (STEP + 1)) : x_first + (y_first >>> (STEP + 1));
-      assign y_second = second_up ? y_first + (x_first >>> (STEP + 1)) : y_first - (x_first >>> (STEP + 1));
+      assign y_part = second_up ? ~y_next : y_next;
+      assign y_term_part = second_up ? ~y_term_next : y_term_next;
+      assign x_part = second_up ? x_next : ~x_next;
+      assign x_term_part = second_up ? x_term_next : ~x_term_next;
+      assign x_second = x_in + x_term + y_part + y_term_part + WIDTH'(second_up ? x_up_carry : x_down_carry);
+      assign y_second = y_in + y_term + x_part + x_term_part + WIDTH'(second_up ? y_up_carry : y_down_carry);
+    end
+  endgenerate
+
+  // The vectoring stage takes its first direction from a register that the stage before loads, so that
+  // the mode decode and the sign select are off the path into the wide fan-out of that direction.
+  generate
+    if (VECTORING != 0) begin : early_direction
+      assign first_up = early_up;
+
+      always_ff @(posedge clk) begin
+        if (enable) begin
+          next_up <= (mode == VECTOR) ? y_second[WIDTH-1] : given_next;
+        end
+      end
+    end else begin : given_direction
+      assign first_up = given[0];
+      assign next_up = 1'b0;
     end
   endgenerate
 
@@ -86,19 +162,24 @@ module sse_cordic_stage #(
   generate
     if (ANGLE != 0) begin : angle_path
       logic                      z_first_up;
-      logic signed [ANGLE_W-1:0] z_first;
       logic                      z_second_up;
+      logic signed [ANGLE_W-1:0] z_first_minus;
+      logic signed [ANGLE_W-1:0] z_first_plus;
+      (* keep *) logic signed [ANGLE_W-1:0] z_up;
+      (* keep *) logic signed [ANGLE_W-1:0] z_down;
       logic signed [ANGLE_W-1:0] z_second;
-      logic signed [ANGLE_W-1:0] z_up;
-      logic signed [ANGLE_W-1:0] z_down;
 
+      // Both steps are added at once for each second direction. The sums are kept as nets for the same
+      // reason as those of x and y, since the second direction can be the late sign of y1.
       assign z_first_up = (mode == DRIVE) ? !z_in[ANGLE_W-1] : first_up;
-      assign z_first = z_first_up ? z_in - ATAN_FIRST : z_in + ATAN_FIRST;
-      assign z_up = z_first - ATAN_SECOND;
-      assign z_down = z_first + ATAN_SECOND;
-      assign z_second_up = (mode == DRIVE) ? !z_first[ANGLE_W-1] : second_up;
+      assign z_first_minus = z_in - ATAN_FIRST;
+      assign z_first_plus = z_in + ATAN_FIRST;
+      assign z_second_up = (mode == DRIVE) ? !(z_first_up ? z_first_minus[ANGLE_W-1] : z_first_plus[ANGLE_W-1]) : second_up;
+      assign z_up = z_in + (z_first_up ? -(ATAN_FIRST + ATAN_SECOND) : ATAN_FIRST - ATAN_SECOND);
+      assign z_down = z_in + (z_first_up ? -(ATAN_FIRST - ATAN_SECOND) : ATAN_FIRST + ATAN_SECOND);
       assign z_second = z_second_up ? z_up : z_down;
-      assign chosen = (mode == DRIVE) ? {z_second_up, z_first_up} : {second_up, first_up};
+
+      assign directions = (mode == DRIVE) ? {z_second_up, z_first_up} : {second_up, first_up};
 
       always_ff @(posedge clk) begin
         if (enable) begin
@@ -106,12 +187,10 @@ module sse_cordic_stage #(
         end
       end
     end else begin : no_angle_path
-      assign chosen = {second_up, first_up};
+      assign directions = {second_up, first_up};
       assign z_out = '0;
     end
   endgenerate
-
-  assign directions = chosen;
 
   always_ff @(posedge clk) begin
     if (enable) begin

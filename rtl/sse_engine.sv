@@ -57,38 +57,44 @@ module sse_engine #(
   localparam logic signed [SUM_W-1:0] WIDE_BIAS = SUM_W'(1 << (GUARD + 3));
   localparam logic signed [ANGLE_W-1:0] ANGLE_PI = {1'b1, {(ANGLE_W - 1){1'b0}}};
 
-  // the bias of the rounding is already in the sum, so these only shift and saturate
-  function automatic logic [DATA_W:0] limit_data(input logic signed [SUM_W-1:0] total);
-    logic signed [SUM_W-GUARD-1:0] value;
-    logic                          high;
-    logic                          low;
-    value = total[SUM_W-1:GUARD];
-    high = !value[SUM_W-GUARD-1] && (|value[SUM_W-GUARD-1:DATA_W-1]);
-    low = value[SUM_W-GUARD-1] && (!(&value[SUM_W-GUARD-1:DATA_W-1]) || value[DATA_W-2:0] == '0);
-    if (high) begin
+  // The rounded result passes each limit at one value of the pass output, so the saturation flags compare
+  // the pass output and need not wait for the compensated sum. tests/unit/engine/check_limits.py derives
+  // these values from the model and must be run again after a change to the compensation or rounding.
+  localparam logic signed [WIDTH-1:0] DATA_HIGH = WIDTH'(863376);
+  localparam logic signed [WIDTH-1:0] DATA_LOW = -WIDTH'(863376);
+  localparam logic signed [WIDTH-1:0] ENTRY_HIGH = WIDTH'(215841);
+  localparam logic signed [WIDTH-1:0] ENTRY_LOW = -WIDTH'(215842);
+  localparam logic signed [WIDTH-1:0] WIDE_HIGH = WIDTH'(863364);
+  localparam logic signed [WIDTH-1:0] WIDE_LOW = -WIDTH'(863364);
+
+  function automatic logic [1:0] beyond(
+    input logic signed [WIDTH-1:0] value,
+    input logic signed [WIDTH-1:0] high,
+    input logic signed [WIDTH-1:0] low
+  );
+    return {value >= high, value <= low};
+  endfunction
+
+  // the bias of the rounding is already in the sum, so these only shift and clamp
+  function automatic logic [DATA_W:0] limit_data(input logic signed [SUM_W-1:0] total, input logic [1:0] over);
+    if (over[1]) begin
       return {1'b1, DATA_MAX};
     end
-    if (low) begin
+    if (over[0]) begin
       return {1'b1, -DATA_MAX};
     end
-    return {1'b0, value[DATA_W-1:0]};
+    return {1'b0, total[GUARD+DATA_W-1:GUARD]};
   endfunction
 
   // entries of J_ROTATE carry 4 fraction bits on the datapath, the others 2
-  function automatic logic [16:0] limit_entry(input logic signed [SUM_W-1:0] total, input logic wide);
-    logic signed [SUM_W-GUARD-3:0] value;
-    logic                          high;
-    logic                          low;
-    value = wide ? {{2{total[SUM_W-1]}}, total[SUM_W-1:GUARD+4]} : total[SUM_W-1:GUARD+2];
-    high = !value[SUM_W-GUARD-3] && (|value[SUM_W-GUARD-3:15]);
-    low = value[SUM_W-GUARD-3] && (!(&value[SUM_W-GUARD-3:15]) || value[14:0] == '0);
-    if (high) begin
+  function automatic logic [16:0] limit_entry(input logic signed [SUM_W-1:0] total, input logic wide, input logic [1:0] over);
+    if (over[1]) begin
       return {1'b1, ENTRY_MAX};
     end
-    if (low) begin
+    if (over[0]) begin
       return {1'b1, -ENTRY_MAX};
     end
-    return {1'b0, value[15:0]};
+    return {1'b0, wide ? total[GUARD+19:GUARD+4] : total[GUARD+17:GUARD+2]};
   endfunction
 
   function automatic logic supported(input logic [2:0] op);
@@ -194,7 +200,8 @@ module sse_engine #(
   logic signed [WIDTH-1:0]   shifted_re;
   logic signed [WIDTH-1:0]   shifted_im;
   logic signed [WIDTH-1:0]   addend;
-  logic signed [WIDTH-1:0]   base_re;
+  (* keep *) logic signed [WIDTH-1:0] base_re;
+  (* keep *) logic signed [WIDTH-1:0] base_negated;
   logic                      negate;
   logic                      quadrant;
   logic signed [ANGLE_W-1:0] phase_target;
@@ -212,7 +219,12 @@ module sse_engine #(
   assign shifted_re = scale_issue ? WIDTH'(issue_re) <<< 2 : WIDTH'(issue_re);
   assign shifted_im = scale_issue ? WIDTH'(issue_im) <<< 2 : WIDTH'(issue_im);
   assign addend = (sum_issue || difference_issue) ? WIDTH'(aux_re) : '0;
-  assign base_re = sum_issue ? shifted_re - addend : shifted_re + addend;
+
+  // The operand sum and its negation are formed side by side and kept apart, so that the quadrant step
+  // selects between two sums instead of negating one.
+  assign base_re = shifted_re + (sum_issue ? ~addend : addend) + WIDTH'(sum_issue);
+  assign base_negated = ~shifted_re + (sum_issue ? addend : ~addend) + (sum_issue ? WIDTH'(1) : WIDTH'(2));
+
   assign quadrant = vector_issue && base_re[WIDTH-1];
   assign negate = vector_issue ? base_re[WIDTH-1] : (phase_pass_mode[0] == ROTATE && dir_issue[32]);
 
@@ -226,12 +238,17 @@ module sse_engine #(
 
   logic signed [WIDTH-1:0]   x_pre;
   logic signed [WIDTH-1:0]   y_pre;
+  logic signed [WIDTH-1:0]   y_start;
+  logic                      up_pre;
+  logic                      up_entry;
   logic signed [ANGLE_W-1:0] z_pre;
+
+  assign y_start = negate ? -shifted_im : shifted_im;
 
   always_ff @(posedge clk) begin
     if (valid[0]) begin
-      x_pre <= negate ? -base_re : base_re;
-      y_pre <= negate ? -shifted_im : shifted_im;
+      x_pre <= negate ? base_negated : base_re;
+      y_pre <= y_start;
     end
   end
 
@@ -242,9 +259,14 @@ module sse_engine #(
   logic [1:0]                phase_given [0:STAGES-1];
   logic [1:0]                angle_given [0:STAGES-1];
   logic [1:0]                angle_given_copy [0:STAGES-1];
+  logic                      phase_given_early [0:STAGES];
+  logic                      angle_given_early [0:STAGES];
   logic [15:0]               phase_made;
   logic [15:0]               angle_made;
   logic                      quadrant_made;
+
+  assign phase_given_early[STAGES] = 1'b0;
+  assign angle_given_early[STAGES] = 1'b0;
 
   generate
     for (genvar s = 0; s < STAGES; s++) begin : phase_bits
@@ -265,6 +287,13 @@ module sse_engine #(
       end
 
       assign phase_given[s] = given[s+1];
+
+      // the first bit one cycle ahead, for the first direction register of the vectoring stage
+      if (s > 0) begin : ahead
+        assign phase_given_early[s] = given[s][0];
+      end else begin : issue
+        assign phase_given_early[s] = dir_issue[16];
+      end
     end
 
     for (genvar s = 0; s < STAGES; s++) begin : angle_bits
@@ -294,6 +323,7 @@ module sse_engine #(
       end
 
       assign angle_given[s] = given[s+10];
+      assign angle_given_early[s] = given[s+9][0];
       assign angle_given_copy[s] = given_copy;
     end
 
@@ -375,10 +405,12 @@ module sse_engine #(
   logic signed [WIDTH-1:0]   x_phase [0:STAGES];
   logic signed [WIDTH-1:0]   y_phase [0:STAGES];
   logic signed [ANGLE_W-1:0] z_phase [0:STAGES];
+  logic                      up_phase [0:STAGES];
 
   assign x_phase[0] = x_pre;
   assign y_phase[0] = y_pre;
   assign z_phase[0] = z_pre;
+  assign up_phase[0] = up_pre;
 
   generate
     for (genvar s = 0; s < STAGES; s++) begin : phase_pass
@@ -393,13 +425,16 @@ module sse_engine #(
         .enable(valid[s+1]),
         .mode(phase_pass_mode[s+1]),
         .given(phase_given[s]),
+        .early_up(up_phase[s]),
+        .given_next(phase_given_early[s+1]),
         .x_in(x_phase[s]),
         .y_in(y_phase[s]),
         .z_in(z_phase[s]),
         .x_out(x_phase[s+1]),
         .y_out(y_phase[s+1]),
         .z_out(z_phase[s+1]),
-        .directions(phase_directions[s])
+        .directions(phase_directions[s]),
+        .next_up(up_phase[s+1])
       );
     end
   endgenerate
@@ -426,8 +461,8 @@ module sse_engine #(
     .scaled(phase_im_total)
   );
 
-  assign phase_re = limit_data(phase_re_total);
-  assign phase_im = limit_data(phase_im_total);
+  assign phase_re = limit_data(phase_re_total, beyond(x_phase[STAGES], DATA_HIGH, DATA_LOW));
+  assign phase_im = limit_data(phase_im_total, beyond(y_phase[STAGES], DATA_HIGH, DATA_LOW));
   assign phase_sat = phase_re[DATA_W] || (op[9] != QR_BOUNDARY && phase_im[DATA_W]);
   assign wide_entry = op[9] == J_ROTATE;
   assign entry_re = wide_entry ? WIDTH'($signed(in_entry[15:0])) <<< 4 : WIDTH'($signed(in_entry[15:0])) <<< 2;
@@ -438,6 +473,7 @@ module sse_engine #(
   logic signed [WIDTH-1:0]   u_second [0:STAGES];
   logic signed [WIDTH-1:0]   v_second [0:STAGES];
   logic signed [ANGLE_W-1:0] z_angle [0:STAGES];
+  logic                      up_angle [0:STAGES];
   logic                      sat_field [10:LAST-1];
 
   always_ff @(posedge clk) begin
@@ -449,6 +485,28 @@ module sse_engine #(
       sat_field[10] <= phase_sat;
     end
   end
+
+  assign up_angle[0] = up_entry;
+
+  // first direction registers of the two passes in the vectoring engine
+  generate
+    if (VECTORING != 0) begin : first_directions
+      always_ff @(posedge clk) begin
+        if (valid[0]) begin
+          up_pre <= (phase_pass_mode[0] == VECTOR) ? y_start[WIDTH-1] : dir_issue[16];
+        end
+      end
+
+      always_ff @(posedge clk) begin
+        if (valid[9]) begin
+          up_entry <= (angle_pass_mode[9] == VECTOR) ? phase_re[DATA_W-1] : angle_given_early[0];
+        end
+      end
+    end else begin : no_first_directions
+      assign up_pre = 1'b0;
+      assign up_entry = 1'b0;
+    end
+  endgenerate
 
   generate
     if (VECTORING != 0) begin : angle_path
@@ -517,13 +575,16 @@ module sse_engine #(
         .enable(valid[s+10]),
         .mode(angle_pass_mode[s+10]),
         .given(angle_given[s]),
+        .early_up(up_angle[s]),
+        .given_next(angle_given_early[s+1]),
         .x_in(u_first[s]),
         .y_in(v_first[s]),
         .z_in(z_angle[s]),
         .x_out(u_first[s+1]),
         .y_out(v_first[s+1]),
         .z_out(z_angle[s+1]),
-        .directions(angle_directions[s])
+        .directions(angle_directions[s]),
+        .next_up(up_angle[s+1])
       );
 
       sse_cordic_stage #(
@@ -537,13 +598,16 @@ module sse_engine #(
         .enable(valid[s+10]),
         .mode(ROTATE),
         .given(angle_given_copy[s]),
+        .early_up(1'b0),
+        .given_next(1'b0),
         .x_in(u_second[s]),
         .y_in(v_second[s]),
         .z_in('0),
         .x_out(u_second[s+1]),
         .y_out(v_second[s+1]),
         .z_out(),
-        .directions()
+        .directions(),
+        .next_up()
       );
 
       always_ff @(posedge clk) begin
@@ -555,7 +619,17 @@ module sse_engine #(
   endgenerate
 
   // direction word straight from the last angle stage
-  assign dir_valid = valid[LAST-1] && (op[LAST-1] == QR_BOUNDARY || op[LAST-1] == J_ANGLE_LEFT || op[LAST-1] == J_ANGLE_RIGHT);
+  logic dir_ready;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      dir_ready <= 1'b0;
+    end else begin
+      dir_ready <= valid[LAST-2] && (op[LAST-2] == QR_BOUNDARY || op[LAST-2] == J_ANGLE_LEFT || op[LAST-2] == J_ANGLE_RIGHT);
+    end
+  end
+
+  assign dir_valid = dir_ready;
   assign dir_tag = tag[LAST-1];
   assign dir_word = {quadrant_made, phase_made, angle_made};
 
@@ -606,15 +680,19 @@ module sse_engine #(
   logic [DATA_W:0] second_im;
   logic [16:0]     second_re_entry;
   logic [16:0]     second_im_entry;
+  logic [1:0]      first_re_over;
+  logic [1:0]      first_im_over;
   logic            first_sat;
   logic            second_sat;
 
-  assign first_re = limit_entry(first_re_total, final_wide);
-  assign first_im = limit_entry(first_im_total, final_wide);
-  assign second_re = limit_data(second_re_total);
-  assign second_im = limit_data(second_im_total);
-  assign second_re_entry = limit_entry(second_re_total, 1'b1);
-  assign second_im_entry = limit_entry(second_im_total, 1'b1);
+  assign first_re_over = final_wide ? beyond(u_first[STAGES], WIDE_HIGH, WIDE_LOW) : beyond(u_first[STAGES], ENTRY_HIGH, ENTRY_LOW);
+  assign first_im_over = final_wide ? beyond(u_second[STAGES], WIDE_HIGH, WIDE_LOW) : beyond(u_second[STAGES], ENTRY_HIGH, ENTRY_LOW);
+  assign first_re = limit_entry(first_re_total, final_wide, first_re_over);
+  assign first_im = limit_entry(first_im_total, final_wide, first_im_over);
+  assign second_re = limit_data(second_re_total, beyond(v_first[STAGES], DATA_HIGH, DATA_LOW));
+  assign second_im = limit_data(second_im_total, beyond(v_second[STAGES], DATA_HIGH, DATA_LOW));
+  assign second_re_entry = limit_entry(second_re_total, 1'b1, beyond(v_first[STAGES], WIDE_HIGH, WIDE_LOW));
+  assign second_im_entry = limit_entry(second_im_total, 1'b1, beyond(v_second[STAGES], WIDE_HIGH, WIDE_LOW));
   assign first_sat = first_re[16] || (!final_boundary && first_im[16]);
   assign second_sat = (final_internal && (second_re[DATA_W] || second_im[DATA_W])) || (final_wide && (second_re_entry[16] || second_im_entry[16]));
 
