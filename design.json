@@ -10,6 +10,7 @@
     "rtl/sse_engine.sv",
     "rtl/sse_engine_compensate.sv",
     "rtl/sse_park.sv",
+    "rtl/sse_park_control.sv",
     "rtl/sse_res_out.sv",
     "rtl/sse_reset_ctl.sv",
     "rtl/sse_reset_sync.sv",

@@ -36,6 +36,7 @@
       "rtl/sse_bcast.sv",
       "rtl/sse_config.sv",
       "rtl/sse_park.sv",
+      "rtl/sse_park_control.sv",
       "rtl/sse_res_out.sv",
       "rtl/sse_reset_ctl.sv",
       "rtl/sse_reset_sync.sv",

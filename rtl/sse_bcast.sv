@@ -9,6 +9,8 @@ module sse_bcast
   input  logic [TILES-1:0]                        tile_valid,
   output logic [BCAST_LANES-1:0][BCAST_W-1:0]     lane_word,
   output logic [BCAST_LANES-1:0]                  lane_valid,
+  output logic [BCAST_LANES-1:0][BCAST_W-1:0]     lane_word_east,
+  output logic [BCAST_LANES-1:0]                  lane_valid_east,
 
   input  logic [TILES-1:0][63:0]                  xchg_out_data,
   input  logic [TILES-1:0]                        xchg_out_valid,
@@ -21,40 +23,49 @@ module sse_bcast
   logic [TILES-1:0][63:0] xchg_data;
   logic [TILES-1:0]       xchg_valid;
 
-  // lane registers
+  // Lane registers, one copy for each half of the block, so that no lane
+  // net spans its whole width: lane_word feeds tiles 0, 1, 6 and 7 on the
+  // west side, lane_word_east feeds tiles 2 to 5 and the vector store. Both
+  // copies take the same word in the same cycle.
   for (genvar lane = 0; lane < BCAST_LANES; lane++) begin : g_lane
-    logic               lane_clock;
     logic               source_valid;
-    logic [BCAST_W-1:0] word;
+    logic [BCAST_W-1:0] source_word;
+    logic [BCAST_W-1:0] copy_word [2];
+    logic               copy_valid [2];
 
     assign source_valid = tile_valid[2*lane] | tile_valid[2*lane+1];
 
-    sse_clock_gate u_gate (
-      .clk(clk),
-      .enable(source_valid | reset),
-      .test_enable(test_enable),
-      .gated_clock(lane_clock)
-    );
-
     // the schedule never lets both tiles of a pair send in one cycle, so the
     // even tile is simply preferred
-    always_ff @(posedge lane_clock) begin
-      if (tile_valid[2*lane]) begin
-        word <= tile_word[2*lane];
-      end else begin
-        word <= tile_word[2*lane+1];
+    assign source_word = tile_valid[2*lane] ? tile_word[2*lane] : tile_word[2*lane+1];
+
+    for (genvar half = 0; half < 2; half++) begin : g_half
+      logic lane_clock;
+
+      sse_clock_gate u_gate (
+        .clk(clk),
+        .enable(source_valid | reset),
+        .test_enable(test_enable),
+        .gated_clock(lane_clock)
+      );
+
+      always_ff @(posedge lane_clock) begin
+        copy_word[half] <= source_word;
+      end
+
+      always_ff @(posedge clk) begin
+        if (reset) begin
+          copy_valid[half] <= 1'b0;
+        end else begin
+          copy_valid[half] <= source_valid;
+        end
       end
     end
 
-    assign lane_word[lane] = word;
-
-    always_ff @(posedge clk) begin
-      if (reset) begin
-        lane_valid[lane] <= 1'b0;
-      end else begin
-        lane_valid[lane] <= source_valid;
-      end
-    end
+    assign lane_word[lane] = copy_word[0];
+    assign lane_valid[lane] = copy_valid[0];
+    assign lane_word_east[lane] = copy_word[1];
+    assign lane_valid_east[lane] = copy_valid[1];
   end
 
   // column exchange

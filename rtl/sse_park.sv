@@ -7,8 +7,18 @@ module sse_park
   input  logic                        clk,
   input  logic                        reset,
 
-  input  logic                        command_valid,
-  input  logic [31:0]                 command,
+  input  logic [4:0]                  sram_op,
+  input  logic [4:0]                  sram_index,
+  input  logic [4:0]                  sram_cell,
+  input  logic [3:0]                  sram_shared,
+  input  logic [2:0]                  sram_tile,
+  input  logic [5:0]                  action_op,
+  input  logic [4:0]                  action_index,
+  input  logic [1:0]                  action_slot,
+  input  logic [2:0]                  action_flags,
+  input  logic                        action_upper,
+  input  logic                        scale_right,
+  input  logic [4:0]                  scale_amount,
   output logic                        result_valid,
   output logic [63:0]                 result,
 
@@ -20,30 +30,35 @@ module sse_park
   input  logic [63:0]                 park_rd_data
 );
 
-  localparam logic [2:0] OP_ROW = 3'd1;
-  localparam logic [2:0] OP_READ = 3'd2;
-  localparam logic [2:0] OP_NORM = 3'd3;
-  localparam logic [2:0] OP_SOLVE = 3'd4;
-  localparam logic [2:0] OP_MAGNITUDE = 3'd5;
-  localparam int SOLVE_WORDS = 9;
-  localparam int SOLVE_STEPS = 2 * SOLVE_WORDS;
-  localparam int MAGNITUDE_DELAY = 5;
+  localparam int SRAM_LOAD = 0;
+  localparam int SRAM_MERGE = 1;
+  localparam int SRAM_PARK = 2;
+  localparam int SRAM_ENTRY = 3;
+  localparam int SRAM_WORD = 4;
+
+  localparam int ACTION_MOVE = 0;
+  localparam int ACTION_MAGNITUDE = 1;
+  localparam int ACTION_TAKE = 2;
+  localparam int ACTION_ENTRY_RESULT = 3;
+  localparam int ACTION_NORM_RESULT = 4;
+  localparam int ACTION_MAGNITUDE_RESULT = 5;
+
+  localparam logic [1:0] SOURCE_TILE = 2'd0;
+  localparam logic [1:0] SOURCE_PAIR = 2'd1;
+  localparam logic [1:0] SOURCE_MERGE_LOW = 2'd2;
+  localparam logic [1:0] SOURCE_MERGE_HIGH = 2'd3;
 
   localparam int SHARED_BASE = 8 * RANGE_CELLS;
+  localparam int SHARED_WORD = 8;
   localparam int PAIRS = 7 - TILE;
   localparam int PAIR_SLOTS = (PAIRS > 0) ? PAIRS : 1;
   localparam int DIAGONAL_ROW = CHANNELS - 1 - TILE;
   localparam int DIAGONAL_ENTRY = CELLS_PER_TILE - 1;
 
-  // park writes wait for cycles without loads; whole dwells in simulation
-  // fill at most 3 entries at 9-cycle frames and 4 at 5-cycle frames
-  localparam int QUEUE_DEPTH = (FRAME > 5) ? 4 : 6;
-
   // a pair word's first entry waits one row period for the second; cells
   // change in a row at least 7 frames apart, so one hold is enough unless the
   // row period is longer
   localparam int HOLD_DEPTH = (ROW_PERIOD > 7) ? 2 : 1;
-  localparam int RESULT_DELAY = 3;
 
   typedef enum logic [1:0] {
     WORD_ROW,
@@ -52,103 +67,54 @@ module sse_park
     WORD_NONE
   } word_kind_t;
 
-  // command fields
-  logic             command_q_valid;
-  logic [31:0]      command_q;
-  logic [2:0]       op;
-  logic [3:0]       row;
-  logic             park;
-  logic [4:0]       park_cell;
-  logic             load;
-  logic             zero;
-  logic [4:0]       load_cell;
-  logic [1:0]       slot;
-  logic [2:0]       read_tile;
-  logic [4:0]       read_cell;
-  logic [4:0]       read_entry;
-  logic [4:0]       exponent;
-  logic [1:0]       solve_slot;
+  // operations from the spine, registered beside the macro
+  logic [4:0]       sram_op_q;
+  logic [4:0]       sram_index_q;
+  logic [4:0]       sram_cell_q;
+  logic [3:0]       sram_shared_q;
+  logic [2:0]       sram_tile_q;
+  logic [5:0]       action_op_q;
+  logic [4:0]       action_index_q;
+  logic [1:0]       action_slot_q;
+  logic [2:0]       action_flags_q;
+  logic             action_upper_q;
+  logic [1:0]       scale_right_q;
+  logic [1:0][4:0]  scale_amount_q;
 
   // row decode
-  word_kind_t       kind;
-  logic [2:0]       word;
-  logic             second;
-  logic [2:0]       pair;
-  logic [7:0]       load_address;
+  word_kind_t       sram_kind;
+  logic [2:0]       sram_word;
+  logic             sram_second;
+  logic [2:0]       sram_pair;
+  word_kind_t       move_kind;
+  logic [4:0]       move_entry_a;
+  logic [4:0]       move_entry_b;
+  logic [31:0]      move_half;
 
-  // entry decode for reads
-  logic [7:0]       read_address;
-  logic             read_high;
-
-  // stage from the command to the tile port
-  logic [2:0]       move_valid;
-  logic [2:0][3:0]  move_row;
-  logic [2:0]       move_park;
-  logic [2:0]       move_load;
-  logic [2:0]       move_zero;
-  logic [2:0]       move_high;
-  logic [2:0][1:0]  move_slot;
-  logic [2:0][4:0]  move_cell;
-
-  logic [5:0]       back_valid;
-  logic [5:0][3:0]  back_row;
-  logic [5:0][4:0]  back_cell;
-
-  logic             tile_valid;
-  word_kind_t       tile_kind;
-  logic [4:0]       tile_entry_a;
-  logic [4:0]       tile_entry_b;
-  logic [31:0]      load_half;
-
-  logic [63:0]      returned;
-  word_kind_t       back_kind;
-  logic [2:0]       back_word;
-  logic             back_second;
-  logic [2:0]       back_pair;
-
-  // read results
-  logic [RESULT_DELAY-1:0] read_valid;
-  logic [RESULT_DELAY-1:0] read_half;
-
-  // SRAM port
+  // macro port
+  logic [7:0]       shared_address;
+  logic             next_request;
+  logic             next_write;
+  logic [7:0]       next_address;
+  logic [1:0]       next_source;
+  logic [PAIR_SLOTS-1:0] next_push;
+  logic [PAIR_SLOTS-1:0] next_pop;
   logic             sram_request;
   logic             sram_write;
   logic [7:0]       sram_address;
-  logic             port_free;
+  logic [1:0]       sram_source;
+  logic [63:0]      sram_write_data;
   logic [63:0]      sram_read_data;
-  logic             load_read;
-  logic             entry_read;
 
-  // park write queue
-  logic [QUEUE_DEPTH-1:0][7:0]  queue_address;
-  logic [QUEUE_DEPTH-1:0][63:0] queue_data;
-  logic [QUEUE_DEPTH-1:0]       queue_merge;
-  logic [QUEUE_DEPTH-1:0]       queue_high;
-  logic [2:0]                   queue_count;
-  logic                         queue_push;
-  logic [7:0]                   push_address;
-  logic [63:0]                  push_data;
-  logic                         push_merge;
-  logic                         push_high;
-  logic                         queue_pop;
-  logic                         merge_reading;
-  logic [2:0]                   merge_wait;
-  logic                         merge_start;
-  logic                         merge_done;
-  logic [63:0]                  merged;
+  // pair holds
+  logic [PAIR_SLOTS-1:0][HOLD_DEPTH-1:0][31:0] hold;
+  logic [PAIR_SLOTS-1:0]            hold_push;
+  logic [PAIR_SLOTS-1:0]            hold_pop;
+  logic [2:0]                       hold_pair;
+  logic [31:0]                      held_first;
 
-  // entry sequence of a norm or a solve load, one entry a cycle
-  logic             sequence_active;
-  logic             sequence_norm;
-  logic [4:0]       sequence_step;
-  logic [4:0]       sequence_cell;
-  logic [4:0]       sequence_exponent;
-  logic [1:0]       sequence_slot;
-  logic             sequence_read;
-  logic [7:0]       sequence_address;
-  logic [2:0]       step_valid;
-  logic [2:0]       step_norm;
-  logic [2:0][4:0]  step_index;
+  // entry steps of a norm or a scaled load
+  logic             take;
   logic [3:0]       step_word;
   logic             step_high;
   logic             step_used;
@@ -156,271 +122,216 @@ module sse_park
   logic [4:0]       step_target;
   logic             held_valid;
   logic             held_norm;
-  logic             held_last;
-  logic [31:0]      held_entry;
-  logic [4:0]       held_target;
-  logic             loaded_valid;
-  logic [PARK_ADDR_W-1:0] loaded_addr;
-  logic [31:0]      loaded_data;
+  logic [33:0]      held_entry;
+  logic [PARK_ADDR_W-1:0] held_address;
+  logic             scaled_valid;
+  logic [16:0]      round_constant;
+  logic [31:0]      scaled;
+  logic [PARK_ADDR_W-1:0] scaled_address;
   logic             length_valid;
-  logic             length_last;
   logic [1:0][4:0]  length;
   logic [35:0]      norm_sum;
-  logic [35:0]      norm_terms;
-  logic             terms_valid;
-  logic             terms_last;
-  logic [35:0]      terms;
-  logic             norm_valid;
-  logic [MAGNITUDE_DELAY-1:0] magnitude_valid;
 
-  // pair holds
-  logic [PAIR_SLOTS-1:0][HOLD_DEPTH-1:0][31:0] hold;
-  logic [PAIR_SLOTS-1:0]            hold_push;
-  logic [PAIR_SLOTS-1:0]            hold_pop;
-  logic [31:0]                      held_first;
-
-  // cells c and c+15 share the word of their last diagonal entry
   function automatic logic [7:0] word_address(input logic [4:0] range_cell, input logic [2:0] offset);
     return {range_cell, offset};
   endfunction
 
-  function automatic logic [7:0] shared_address(input logic [4:0] range_cell);
-    logic [4:0] index;
-    index = (range_cell >= 5'd15) ? range_cell - 5'd15 : range_cell;
-    return 8'(SHARED_BASE) + {3'b000, index};
-  endfunction
-
-  function automatic logic [15:0] scale_part(input logic [15:0] part, input logic [4:0] shift);
-    logic signed [16:0] rounded;
-    logic signed [16:0] value;
-    value = 17'(signed'(part));
-    if (!shift[4] && shift != 5'd0) begin
-      rounded = value + (17'sd1 <<< (shift - 5'd1));
-      return 16'(rounded >>> shift);
+  function automatic word_kind_t row_kind(input logic [3:0] row);
+    if (row <= 4'(TILE)) begin
+      return WORD_ROW;
+    end else if (row < 4'(DIAGONAL_ROW)) begin
+      return WORD_PAIR;
+    end else if (row == 4'(DIAGONAL_ROW)) begin
+      return WORD_SHARED;
     end
-    return 16'(value <<< (-shift));
+    return WORD_NONE;
   endfunction
 
-  function automatic logic [4:0] bit_length(input logic [15:0] part);
-    logic [15:0] magnitude;
+  function automatic logic [2:0] row_pair(input logic [3:0] row);
+    return 3'((row - 4'(TILE + 1)) >> 1);
+  endfunction
+
+  // A right shift rounds: half of its last place is added when the entry is
+  // taken, a cycle before the shift. A left shift truncates.
+  function automatic logic [15:0] shift_part(input logic [16:0] value, input logic right,
+                                             input logic [4:0] amount);
+    if (right) begin
+      return 16'(signed'(value) >>> amount);
+    end
+    return 16'(value << amount);
+  endfunction
+
+  function automatic logic [15:0] magnitude(input logic [15:0] part);
+    return part[15] ? -part : part;
+  endfunction
+
+  function automatic logic [4:0] bit_length(input logic [15:0] value);
     logic [4:0] bits;
-    magnitude = part[15] ? -part : part;
     bits = '0;
     for (int bit_index = 0; bit_index < 16; bit_index++) begin
-      if (magnitude[bit_index]) begin
+      if (value[bit_index]) begin
         bits = 5'(bit_index + 1);
       end
     end
     return bits;
   endfunction
 
-  function automatic logic [35:0] norm_term(input logic [4:0] bits);
-    if (bits == 5'd0) begin
-      return '0;
+  // two powers of four, added without a carry chain
+  function automatic logic [35:0] pair_terms(input logic [4:0] first, input logic [4:0] second);
+    logic [35:0] terms;
+    terms = '0;
+    if (first == second) begin
+      if (first != 5'd0) begin
+        terms[2 * first + 1] = 1'b1;
+      end
+    end else begin
+      if (first != 5'd0) begin
+        terms[2 * first] = 1'b1;
+      end
+      if (second != 5'd0) begin
+        terms[2 * second] = 1'b1;
+      end
     end
-    return 36'd1 << (2 * bits);
+    return terms;
   endfunction
 
-  // command register
+  // operation registers
   always_ff @(posedge clk) begin
     if (reset) begin
-      command_q_valid <= 1'b0;
+      sram_op_q <= '0;
+      action_op_q <= '0;
     end else begin
-      command_q_valid <= command_valid;
+      sram_op_q <= sram_op;
+      action_op_q <= action_op;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (command_valid) begin
-      command_q <= command;
+    sram_index_q <= sram_index;
+    sram_cell_q <= sram_cell;
+    sram_shared_q <= sram_shared;
+    sram_tile_q <= sram_tile;
+    action_index_q <= action_index;
+    action_slot_q <= action_slot;
+    action_flags_q <= action_flags;
+    action_upper_q <= action_upper;
+  end
+
+  // one copy of the scale for each part, which halves the load of the shift
+  // selects
+  always_ff @(posedge clk) begin
+    scale_right_q <= {2{scale_right}};
+    scale_amount_q <= {2{scale_amount}};
+  end
+
+  // where a row's entries sit in this tile and in the macro
+  always_comb begin
+    sram_kind = row_kind(sram_index_q[3:0]);
+    sram_pair = row_pair(sram_index_q[3:0]);
+    sram_second = ~(sram_index_q[0] ^ TILE[0]);
+    sram_word = 3'(sram_index_q[3:0]);
+    if (sram_kind == WORD_PAIR) begin
+      sram_word = 3'(TILE + 1) + sram_pair;
     end
   end
 
-  assign op = command_q[31:29];
-  assign row = command_q[18:15];
-  assign park = command_q[14];
-  assign park_cell = command_q[13:9];
-  assign load = command_q[8];
-  assign zero = command_q[7];
-  assign load_cell = command_q[6:2];
-  assign slot = command_q[1:0];
-  assign read_tile = command_q[12:10];
-  assign read_cell = command_q[9:5];
-  assign read_entry = command_q[4:0];
-  assign exponent = command_q[20:16];
-  assign solve_slot = command_q[15:14];
+  // cells c and c+15 share the word of their last diagonal entry
+  assign shared_address = 8'(SHARED_BASE) + 8'(sram_shared_q);
 
-  // where the row's entries sit in this tile and in the macro
+  // Macro accesses: load and merge reads, park writes, entry and word reads.
+  // The access is decoded a cycle ahead and registered, so that the macro's
+  // request flops see flops. Only the park data comes straight from the tile,
+  // in the cycle in which it arrives.
   always_comb begin
-    kind = WORD_NONE;
-    word = '0;
-    second = 1'b0;
-    pair = '0;
-    if (row <= 4'(TILE)) begin
-      kind = WORD_ROW;
-      word = 3'(row);
-    end else if (row < 4'(DIAGONAL_ROW)) begin
-      kind = WORD_PAIR;
-      pair = 3'((row - 4'(TILE + 1)) >> 1);
-      second = ~(row[0] ^ TILE[0]);
-      word = 3'(TILE + 1) + pair;
-    end else if (row == 4'(DIAGONAL_ROW)) begin
-      kind = WORD_SHARED;
-    end
-  end
-
-  assign load_address = (kind == WORD_SHARED) ? shared_address(load_cell)
-                                              : word_address(load_cell, word);
-
-  always_comb begin
-    read_address = word_address(read_cell, 3'(read_entry));
-    read_high = 1'b0;
-    if (read_entry == 5'(DIAGONAL_ENTRY)) begin
-      read_address = shared_address(read_cell);
-      read_high = (read_cell >= 5'd15);
-    end else if (read_entry > 5'(TILE)) begin
-      if (read_entry <= 5'(2 * TILE + 1)) begin
-        read_address = word_address(read_cell, 3'(read_entry - 5'(TILE + 1)));
-        read_high = 1'b1;
+    next_request = 1'b0;
+    next_write = 1'b0;
+    next_address = word_address(sram_cell_q, sram_word);
+    next_source = SOURCE_TILE;
+    next_push = '0;
+    next_pop = '0;
+    if (sram_op_q[SRAM_LOAD]) begin
+      next_request = (sram_kind != WORD_NONE);
+      if (sram_kind == WORD_SHARED) begin
+        next_address = shared_address;
+      end
+    end else if (sram_op_q[SRAM_MERGE]) begin
+      next_request = (sram_kind == WORD_SHARED);
+      next_address = shared_address;
+    end else if (sram_op_q[SRAM_PARK]) begin
+      if (sram_kind == WORD_ROW) begin
+        next_request = 1'b1;
+        next_write = 1'b1;
+      end else if (sram_kind == WORD_PAIR) begin
+        next_request = sram_second;
+        next_write = sram_second;
+        next_source = SOURCE_PAIR;
+        for (int index = 0; index < PAIR_SLOTS; index++) begin
+          if (sram_pair == 3'(index)) begin
+            next_push[index] = ~sram_second;
+            next_pop[index] = sram_second;
+          end
+        end
+      end else if (sram_kind == WORD_SHARED) begin
+        next_request = 1'b1;
+        next_write = 1'b1;
+        next_address = shared_address;
+        next_source = (sram_cell_q >= 5'd15) ? SOURCE_MERGE_HIGH : SOURCE_MERGE_LOW;
+      end
+    end else if (sram_op_q[SRAM_ENTRY] || sram_op_q[SRAM_WORD]) begin
+      next_request = sram_op_q[SRAM_WORD] | (sram_tile_q == 3'(TILE));
+      if (sram_index_q == 5'(SHARED_WORD)) begin
+        next_address = shared_address;
       end else begin
-        read_address = word_address(read_cell, 3'(TILE + 1) + 3'((read_entry - 5'(2 * TILE + 2)) >> 1));
-        read_high = read_entry[0];
+        next_address = word_address(sram_cell_q, sram_index_q[2:0]);
       end
     end
   end
 
-  // loads take the macro in the cycle after their command, and at most one
-  // command comes a cycle, so loads never meet each other
-  assign load_read = command_q_valid & (op == OP_ROW) & load & (kind != WORD_NONE);
-  assign entry_read = command_q_valid & (op == OP_READ) & (read_tile == 3'(TILE));
-
   always_ff @(posedge clk) begin
     if (reset) begin
-      move_valid <= '0;
+      sram_request <= 1'b0;
+      sram_write <= 1'b0;
+      hold_push <= '0;
+      hold_pop <= '0;
     end else begin
-      move_valid <= {move_valid[1:0], command_q_valid & (op == OP_ROW) & (kind != WORD_NONE)};
+      sram_request <= next_request;
+      sram_write <= next_write;
+      hold_push <= next_push;
+      hold_pop <= next_pop;
     end
   end
 
   always_ff @(posedge clk) begin
-    move_row <= {move_row[1:0], row};
-    move_park <= {move_park[1:0], park};
-    move_load <= {move_load[1:0], load};
-    move_zero <= {move_zero[1:0], zero};
-    move_high <= {move_high[1:0], (kind == WORD_SHARED) ? (load_cell >= 5'd15) : second};
-    move_slot <= {move_slot[1:0], slot};
-    move_cell <= {move_cell[1:0], park_cell};
-  end
-
-  // tile port, one cycle after the load data leaves the macro
-  assign tile_valid = move_valid[2];
-
-  always_comb begin
-    tile_kind = WORD_NONE;
-    tile_entry_a = 5'(move_row[2]);
-    tile_entry_b = 5'(TILE + 1) + 5'(move_row[2]);
-    if (move_row[2] <= 4'(TILE)) begin
-      tile_kind = WORD_ROW;
-    end else if (move_row[2] < 4'(DIAGONAL_ROW)) begin
-      tile_kind = WORD_PAIR;
-      tile_entry_a = 5'(TILE + 1) + 5'(move_row[2]);
-    end else if (move_row[2] == 4'(DIAGONAL_ROW)) begin
-      tile_kind = WORD_SHARED;
-      tile_entry_a = 5'(DIAGONAL_ENTRY);
-    end
-  end
-
-  assign load_half = move_high[2] ? sram_read_data[63:32] : sram_read_data[31:0];
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      park_wr_en <= '0;
-      park_rd_en <= '0;
-    end else if (loaded_valid) begin
-      park_wr_en <= 2'b01;
-      park_rd_en <= '0;
-    end else if (command_q_valid && op == OP_MAGNITUDE) begin
-      park_wr_en <= '0;
-      park_rd_en <= 2'b11;
-    end else begin
-      park_wr_en[0] <= tile_valid & move_load[2];
-      park_wr_en[1] <= tile_valid & move_load[2] & (tile_kind == WORD_ROW);
-      park_rd_en[0] <= tile_valid & move_park[2];
-      park_rd_en[1] <= tile_valid & move_park[2] & (tile_kind == WORD_ROW);
-    end
-  end
-
-  // the tile answers entries 17 and 18 with the magnitudes of its two diagonals
-  always_ff @(posedge clk) begin
-    if (loaded_valid) begin
-      park_wr_addr[0] <= loaded_addr;
-      park_wr_data <= {32'd0, loaded_data};
-    end else if (command_q_valid && op == OP_MAGNITUDE) begin
-      park_rd_addr[0] <= {solve_slot, 5'(CELLS_PER_TILE)};
-      park_rd_addr[1] <= {solve_slot, 5'(CELLS_PER_TILE + 1)};
-    end else if (tile_valid) begin
-      park_wr_addr[0] <= {move_slot[2], tile_entry_a};
-      park_wr_addr[1] <= {move_slot[2], tile_entry_b};
-      park_rd_addr[0] <= {move_slot[2], tile_entry_a};
-      park_rd_addr[1] <= {move_slot[2], tile_entry_b};
-      if (move_zero[2]) begin
-        park_wr_data <= '0;
-      end else if (tile_kind == WORD_ROW) begin
-        park_wr_data <= sram_read_data;
-      end else begin
-        park_wr_data <= {32'd0, load_half};
-      end
-    end
-  end
-
-  // old entries come back from the tile five cycles after the port request
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      back_valid <= '0;
-    end else begin
-      back_valid <= {back_valid[4:0], tile_valid & move_park[2]};
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    back_row <= {back_row[4:0], move_row[2]};
-    back_cell <= {back_cell[4:0], move_cell[2]};
-  end
-
-  always_ff @(posedge clk) begin
-    if (back_valid[4]) begin
-      returned <= park_rd_data;
-    end
+    sram_address <= next_address;
+    sram_source <= next_source;
+    hold_pair <= sram_pair;
   end
 
   always_comb begin
-    back_kind = WORD_NONE;
-    back_word = 3'(back_row[5]);
-    back_second = 1'b0;
-    back_pair = '0;
-    if (back_row[5] <= 4'(TILE)) begin
-      back_kind = WORD_ROW;
-    end else if (back_row[5] < 4'(DIAGONAL_ROW)) begin
-      back_kind = WORD_PAIR;
-      back_pair = 3'((back_row[5] - 4'(TILE + 1)) >> 1);
-      back_second = ~(back_row[5][0] ^ TILE[0]);
-      back_word = 3'(TILE + 1) + back_pair;
-    end else if (back_row[5] == 4'(DIAGONAL_ROW)) begin
-      back_kind = WORD_SHARED;
-    end
+    case (sram_source)
+      SOURCE_PAIR: sram_write_data = {park_rd_data[31:0], held_first};
+      SOURCE_MERGE_LOW: sram_write_data = {sram_read_data[63:32], park_rd_data[31:0]};
+      SOURCE_MERGE_HIGH: sram_write_data = {park_rd_data[31:0], sram_read_data[31:0]};
+      default: sram_write_data = park_rd_data;
+    endcase
   end
+
+  sse_sram_256x64 u_sram (
+    .clk(clk),
+    .reset(reset),
+    .request(sram_request),
+    .write(sram_write),
+    .address(sram_address),
+    .write_data(sram_write_data),
+    .read_data(sram_read_data)
+  );
 
   // the first entry of a pair waits for the second, one row period later
   for (genvar index = 0; index < PAIR_SLOTS; index++) begin : g_hold
-    assign hold_push[index] = back_valid[5] & (back_kind == WORD_PAIR) & ~back_second
-                            & (back_pair == 3'(index));
-    assign hold_pop[index] = back_valid[5] & (back_kind == WORD_PAIR) & back_second
-                           & (back_pair == 3'(index));
-
     if (HOLD_DEPTH == 1) begin : g_single
       always_ff @(posedge clk) begin
         if (hold_push[index]) begin
-          hold[index][0] <= returned[31:0];
+          hold[index][0] <= park_rd_data[31:0];
         end
       end
     end else begin : g_double
@@ -440,9 +351,9 @@ module sse_park
         end
         if (hold_push[index]) begin
           if (count == 2'd0 || (count == 2'd1 && hold_pop[index])) begin
-            hold[index][0] <= returned[31:0];
+            hold[index][0] <= park_rd_data[31:0];
           end else begin
-            hold[index][1] <= returned[31:0];
+            hold[index][1] <= park_rd_data[31:0];
           end
         end
       end
@@ -452,206 +363,82 @@ module sse_park
   always_comb begin
     held_first = hold[0][0];
     for (int index = 1; index < PAIR_SLOTS; index++) begin
-      if (back_pair == 3'(index)) begin
+      if (hold_pair == 3'(index)) begin
         held_first = hold[index][0];
       end
     end
   end
 
+  // tile port
   always_comb begin
-    queue_push = back_valid[5] & ~(back_kind == WORD_PAIR & ~back_second) & (back_kind != WORD_NONE);
-    push_merge = (back_kind == WORD_SHARED);
-    push_high = (back_cell[5] >= 5'd15);
-    push_address = word_address(back_cell[5], back_word);
-    push_data = returned;
-    if (back_kind == WORD_SHARED) begin
-      push_address = shared_address(back_cell[5]);
-      push_data = {returned[31:0], returned[31:0]};
-    end else if (back_kind == WORD_PAIR) begin
-      push_data = {returned[31:0], held_first};
-    end
-  end
-
-  // park writes use the cycles that loads leave free; the shared word is
-  // read and merged at the head of the queue, and nothing behind it goes first
-  assign port_free = ~load_read & ~entry_read & ~sequence_read;
-  assign merge_start = port_free & (queue_count != 3'd0) & queue_merge[0] & ~merge_reading;
-  assign merge_done = merge_reading & (merge_wait == 3'd0);
-  assign merged = queue_high[0] ? {queue_data[0][63:32], sram_read_data[31:0]}
-                                : {sram_read_data[63:32], queue_data[0][31:0]};
-  assign queue_pop = port_free & (queue_count != 3'd0) & ~queue_merge[0];
-
-  always_comb begin
-    sram_request = 1'b0;
-    sram_write = 1'b0;
-    sram_address = queue_address[0];
-    if (load_read) begin
-      sram_request = 1'b1;
-      sram_address = load_address;
-    end else if (entry_read) begin
-      sram_request = 1'b1;
-      sram_address = read_address;
-    end else if (sequence_read) begin
-      sram_request = 1'b1;
-      sram_address = sequence_address;
-    end else if (queue_pop) begin
-      sram_request = 1'b1;
-      sram_write = 1'b1;
-    end else if (merge_start) begin
-      sram_request = 1'b1;
+    move_kind = row_kind(action_index_q[3:0]);
+    move_entry_a = action_index_q;
+    move_entry_b = 5'(TILE + 1) + action_index_q;
+    move_half = (~(action_index_q[0] ^ TILE[0])) ? sram_read_data[63:32] : sram_read_data[31:0];
+    if (move_kind == WORD_PAIR) begin
+      move_entry_a = 5'(TILE + 1) + action_index_q;
+    end else if (move_kind == WORD_SHARED) begin
+      move_entry_a = 5'(DIAGONAL_ENTRY);
+      move_half = action_upper_q ? sram_read_data[63:32] : sram_read_data[31:0];
     end
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      merge_reading <= 1'b0;
-      merge_wait <= '0;
-    end else if (merge_start) begin
-      merge_reading <= 1'b1;
-      merge_wait <= 3'd2;
-    end else if (merge_done) begin
-      merge_reading <= 1'b0;
-    end else if (merge_wait != 3'd0) begin
-      merge_wait <= merge_wait - 3'd1;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      queue_count <= '0;
+      park_wr_en <= '0;
+      park_rd_en <= '0;
+    end else if (scaled_valid) begin
+      park_wr_en <= 2'b01;
+      park_rd_en <= '0;
+    end else if (action_op_q[ACTION_MAGNITUDE]) begin
+      park_wr_en <= '0;
+      park_rd_en <= 2'b11;
+    end else if (action_op_q[ACTION_MOVE] && move_kind != WORD_NONE) begin
+      park_wr_en[0] <= action_flags_q[1];
+      park_wr_en[1] <= action_flags_q[1] & (move_kind == WORD_ROW);
+      park_rd_en[0] <= action_flags_q[0];
+      park_rd_en[1] <= action_flags_q[0] & (move_kind == WORD_ROW);
     end else begin
-      queue_count <= queue_count + {2'b00, queue_push} - {2'b00, queue_pop};
+      park_wr_en <= '0;
+      park_rd_en <= '0;
     end
   end
 
+  // the tile answers entries 17 and 18 with the magnitudes of its two diagonals
   always_ff @(posedge clk) begin
-    if (merge_done) begin
-      queue_data[0] <= merged;
-      queue_merge[0] <= 1'b0;
-    end
-    if (queue_pop) begin
-      for (int index = 0; index < QUEUE_DEPTH - 1; index++) begin
-        queue_address[index] <= queue_address[index+1];
-        queue_data[index] <= queue_data[index+1];
-        queue_merge[index] <= queue_merge[index+1];
-        queue_high[index] <= queue_high[index+1];
-      end
-    end
-    if (queue_push) begin
-      for (int index = 0; index < QUEUE_DEPTH; index++) begin
-        if (3'(index) == queue_count - {2'b00, queue_pop}) begin
-          queue_address[index] <= push_address;
-          queue_data[index] <= push_data;
-          queue_merge[index] <= push_merge;
-          queue_high[index] <= push_high;
-        end
+    if (scaled_valid) begin
+      park_wr_addr[0] <= scaled_address;
+      park_wr_data <= {32'd0, scaled};
+    end else if (action_op_q[ACTION_MAGNITUDE]) begin
+      park_rd_addr[0] <= {action_slot_q, 5'(CELLS_PER_TILE)};
+      park_rd_addr[1] <= {action_slot_q, 5'(CELLS_PER_TILE + 1)};
+    end else if (action_op_q[ACTION_MOVE]) begin
+      park_wr_addr[0] <= {action_slot_q, move_entry_a};
+      park_wr_addr[1] <= {action_slot_q, move_entry_b};
+      park_rd_addr[0] <= {action_slot_q, move_entry_a};
+      park_rd_addr[1] <= {action_slot_q, move_entry_b};
+      if (action_flags_q[2]) begin
+        park_wr_data <= '0;
+      end else if (move_kind == WORD_ROW) begin
+        park_wr_data <= sram_read_data;
+      end else begin
+        park_wr_data <= {32'd0, move_half};
       end
     end
   end
 
-  // macro
-  sse_sram_256x64 u_sram (
-    .clk(clk),
-    .reset(reset),
-    .request(sram_request),
-    .write(sram_write),
-    .address(sram_address),
-    .write_data(queue_data[0]),
-    .read_data(sram_read_data)
-  );
+  // entry steps: the other cell's half of the shared word is skipped
+  assign take = action_op_q[ACTION_TAKE];
+  assign step_word = action_index_q[4:1];
+  assign step_high = action_index_q[0];
 
-  // entry reads for readout
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      read_valid <= '0;
-    end else begin
-      read_valid <= {read_valid[RESULT_DELAY-2:0], entry_read};
-    end
-  end
+  assign step_entry = action_upper_q ? sram_read_data[63:32] : sram_read_data[31:0];
 
-  always_ff @(posedge clk) begin
-    read_half <= {read_half[RESULT_DELAY-2:0], read_high};
-  end
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      magnitude_valid <= '0;
-    end else begin
-      magnitude_valid <= {magnitude_valid[MAGNITUDE_DELAY-2:0], command_q_valid & (op == OP_MAGNITUDE)};
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      result_valid <= 1'b0;
-    end else begin
-      result_valid <= read_valid[RESULT_DELAY-1] | norm_valid | magnitude_valid[MAGNITUDE_DELAY-1];
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (read_valid[RESULT_DELAY-1]) begin
-      result <= {32'd0, read_half[RESULT_DELAY-1] ? sram_read_data[63:32] : sram_read_data[31:0]};
-    end else if (norm_valid) begin
-      result <= {28'd0, norm_sum};
-    end else if (magnitude_valid[MAGNITUDE_DELAY-1]) begin
-      result <= park_rd_data;
-    end
-  end
-
-  // norm and solve load: the cell's eight words, then its half of the shared
-  // word, one entry a cycle and one macro read every other cycle
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      sequence_active <= 1'b0;
-    end else if (command_q_valid && (op == OP_NORM || op == OP_SOLVE)) begin
-      sequence_active <= 1'b1;
-    end else if (sequence_step == 5'(SOLVE_STEPS - 1)) begin
-      sequence_active <= 1'b0;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (command_q_valid && (op == OP_NORM || op == OP_SOLVE)) begin
-      sequence_norm <= (op == OP_NORM);
-      sequence_cell <= read_cell;
-      sequence_exponent <= exponent;
-      sequence_slot <= solve_slot;
-      sequence_step <= '0;
-    end else if (sequence_active) begin
-      sequence_step <= sequence_step + 5'd1;
-    end
-  end
-
-  assign sequence_read = sequence_active & ~sequence_step[0];
-  assign sequence_address = (sequence_step[4:1] == 4'(SOLVE_WORDS - 1)) ? shared_address(sequence_cell)
-                                                                         : word_address(sequence_cell, sequence_step[3:1]);
-
-  // the macro output holds a word for the two cycles of its entries
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      step_valid <= '0;
-    end else begin
-      step_valid <= {step_valid[1:0], sequence_active};
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    step_norm <= {step_norm[1:0], sequence_norm};
-    step_index <= {step_index[1:0], sequence_step};
-  end
-
-  assign step_word = step_index[2][4:1];
-  assign step_high = step_index[2][0];
-
-  // the other cell's half of the shared word is skipped
   always_comb begin
     step_used = 1'b1;
-    step_entry = step_high ? sram_read_data[63:32] : sram_read_data[31:0];
     step_target = step_high ? 5'(TILE + 1) + 5'(step_word) : 5'(step_word);
-    if (step_word == 4'(SOLVE_WORDS - 1)) begin
+    if (step_word == 4'(SHARED_WORD)) begin
       step_used = ~step_high;
-      step_entry = (sequence_cell >= 5'd15) ? sram_read_data[63:32] : sram_read_data[31:0];
       step_target = 5'(DIAGONAL_ENTRY);
     end else if (step_word > 4'(TILE)) begin
       step_target = {step_word, step_high};
@@ -661,35 +448,46 @@ module sse_park
   always_ff @(posedge clk) begin
     if (reset) begin
       held_valid <= 1'b0;
-      held_last <= 1'b0;
     end else begin
-      held_valid <= step_valid[2] & step_used;
-      held_last <= step_valid[2] & (step_index[2] == 5'(SOLVE_STEPS - 2));
+      held_valid <= take & step_used;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (step_valid[2]) begin
-      held_norm <= step_norm[2];
-      held_entry <= step_entry;
-      held_target <= step_target;
+    if (take) begin
+      held_norm <= action_flags_q[0];
+      if (action_flags_q[0]) begin
+        held_entry <= {1'b0, magnitude(step_entry[31:16]), 1'b0, magnitude(step_entry[15:0])};
+      end else begin
+        held_entry <= {17'(signed'(step_entry[31:16])) + round_constant,
+                       17'(signed'(step_entry[15:0])) + round_constant};
+      end
+      held_address <= {action_slot_q, step_target};
     end
   end
 
-  // scaled entries into the slot
+  // scaled entries
+  always_ff @(posedge clk) begin
+    if (scale_right_q[0]) begin
+      round_constant <= 17'd1 << (scale_amount_q[0] - 5'd1);
+    end else begin
+      round_constant <= '0;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
-      loaded_valid <= 1'b0;
+      scaled_valid <= 1'b0;
     end else begin
-      loaded_valid <= held_valid & ~held_norm;
+      scaled_valid <= held_valid & ~held_norm;
     end
   end
 
   always_ff @(posedge clk) begin
     if (held_valid && !held_norm) begin
-      loaded_data <= {scale_part(held_entry[31:16], sequence_exponent),
-                      scale_part(held_entry[15:0], sequence_exponent)};
-      loaded_addr <= {sequence_slot, held_target};
+      scaled <= {shift_part(held_entry[33:17], scale_right_q[1], scale_amount_q[1]),
+                 shift_part(held_entry[16:0], scale_right_q[0], scale_amount_q[0])};
+      scaled_address <= held_address;
     end
   end
 
@@ -697,52 +495,47 @@ module sse_park
   always_ff @(posedge clk) begin
     if (reset) begin
       length_valid <= 1'b0;
-      length_last <= 1'b0;
     end else begin
       length_valid <= held_valid & held_norm;
-      length_last <= held_valid & held_norm & held_last;
     end
   end
 
   always_ff @(posedge clk) begin
     if (held_valid && held_norm) begin
       length[0] <= bit_length(held_entry[15:0]);
-      length[1] <= bit_length(held_entry[31:16]);
-    end
-  end
-
-  assign norm_terms = norm_term(length[0]) + norm_term(length[1]);
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      terms_valid <= 1'b0;
-      terms_last <= 1'b0;
-    end else begin
-      terms_valid <= length_valid;
-      terms_last <= length_valid & length_last;
+      length[1] <= bit_length(held_entry[32:17]);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (length_valid) begin
-      terms <= norm_terms;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (command_q_valid && op == OP_NORM) begin
+    if (take && action_flags_q[0] && action_index_q == '0) begin
       norm_sum <= '0;
-    end else if (terms_valid) begin
-      norm_sum <= norm_sum + terms;
+    end else if (length_valid) begin
+      norm_sum <= norm_sum + pair_terms(length[0], length[1]);
     end
   end
 
+  // results: one entry, the norm, or the magnitudes
   always_ff @(posedge clk) begin
     if (reset) begin
-      norm_valid <= 1'b0;
+      result_valid <= 1'b0;
     end else begin
-      norm_valid <= terms_last;
+      result_valid <= (action_op_q[ACTION_ENTRY_RESULT] && action_flags_q == 3'(TILE))
+                    | action_op_q[ACTION_NORM_RESULT] | action_op_q[ACTION_MAGNITUDE_RESULT];
     end
   end
+
+  // bits 63:52 of every answer are zero
+  always_ff @(posedge clk) begin
+    if (action_op_q[ACTION_ENTRY_RESULT]) begin
+      result[51:0] <= {20'd0, action_upper_q ? sram_read_data[63:32] : sram_read_data[31:0]};
+    end else if (action_op_q[ACTION_NORM_RESULT]) begin
+      result[51:0] <= {16'd0, norm_sum};
+    end else if (action_op_q[ACTION_MAGNITUDE_RESULT]) begin
+      result[51:0] <= park_rd_data[51:0];
+    end
+  end
+
+  assign result[63:52] = '0;
 
 endmodule

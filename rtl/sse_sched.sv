@@ -77,6 +77,7 @@ module sse_sched
   state_t      state;
   logic [PHASE_W-1:0] phase;
   logic        decide;
+  logic        load;
   logic        capture;
   logic        frame_start;
   logic        start;
@@ -138,7 +139,7 @@ module sse_sched
   logic        fifo_last;
   logic        fifo_ready;
 
-  // frame phase: decide, read, capture, then the frame at the tiles
+  // frame phase: decide, read, shift, capture, then the frame at the tiles
   always_ff @(posedge clk) begin
     if (reset || phase == PHASE_W'(FRAME - 1)) begin
       phase <= '0;
@@ -147,7 +148,11 @@ module sse_sched
     end
   end
 
-  assign decide = (phase == '0);
+  // The buffer data comes 4 cycles after the read and takes a cycle for the
+  // input shift, so the decision is made 6 cycles before the capture. The
+  // capture keeps its phase, which the tiles and park timing rest on.
+  assign decide = (phase == PHASE_W'(FRAME - 2));
+  assign load = (phase == PHASE_W'(3 % FRAME));
   assign capture = (phase == PHASE_W'(4 % FRAME));
   assign frame_start = ctl_frame;
 
@@ -296,6 +301,7 @@ module sse_sched
     .clk(clk),
     .reset(reset),
     .decide(decide),
+    .load(load),
     .start(start),
     .running(running),
     .buf_bank_full(buf_bank_full),
@@ -322,6 +328,7 @@ module sse_sched
     .clk(clk),
     .reset(reset),
     .test_enable(test_enable),
+    .load(load),
     .capture(capture),
     .issue_valid(issue_valid),
     .issue_cell(issue_cell),

@@ -5,6 +5,7 @@ module sse_sched_feed
   input  logic                   reset,
   input  logic                   test_enable,
 
+  input  logic                   load,
   input  logic                   capture,
   input  logic                   issue_valid,
   input  logic [4:0]             issue_cell,
@@ -19,20 +20,59 @@ module sse_sched_feed
   output logic [TILES-1:0][63:0] snap_data
 );
 
+  logic [CHANNELS-1:0][2:0]  shift_amount;
   logic [CHANNELS-1:0][31:0] shifted;
+  logic                      pending_valid;
+  logic [4:0]                pending_cell;
+  logic [1:0]                pending_slot;
+  logic                      shift_clock;
   logic                      data_clock;
 
+  // shift amount, one copy a channel
+  always_ff @(posedge clk) begin
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      shift_amount[channel] <= issue_shift;
+    end
+  end
+
   // arithmetic shift of every part
+  sse_clock_gate u_shift_gate (
+    .clk(clk),
+    .enable((load & issue_valid) | reset),
+    .test_enable(test_enable),
+    .gated_clock(shift_clock)
+  );
+
   for (genvar channel = 0; channel < CHANNELS; channel++) begin : g_shift
     logic signed [15:0] real_part;
     logic signed [15:0] imaginary_part;
 
     assign real_part = buf_rd_data[32 * channel +: 16];
     assign imaginary_part = buf_rd_data[32 * channel + 16 +: 16];
-    assign shifted[channel][15:0] = real_part >>> issue_shift;
-    assign shifted[channel][31:16] = imaginary_part >>> issue_shift;
+
+    always_ff @(posedge shift_clock) begin
+      shifted[channel][15:0] <= real_part >>> shift_amount[channel];
+      shifted[channel][31:16] <= imaginary_part >>> shift_amount[channel];
+    end
   end
 
+  // issue fields travel with the data
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      pending_valid <= 1'b0;
+    end else if (load) begin
+      pending_valid <= issue_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load && issue_valid) begin
+      pending_cell <= issue_cell;
+      pending_slot <= issue_slot;
+    end
+  end
+
+  // frame at the tiles
   always_ff @(posedge clk) begin
     if (reset) begin
       ctl_frame <= 1'b0;
@@ -42,11 +82,11 @@ module sse_sched_feed
     end else begin
       ctl_frame <= capture;
       if (capture) begin
-        ctl_snap_valid <= issue_valid;
+        ctl_snap_valid <= pending_valid;
       end
-      if (capture && issue_valid) begin
-        ctl_snap_cell <= issue_cell;
-        ctl_snap_slot <= issue_slot;
+      if (capture && pending_valid) begin
+        ctl_snap_cell <= pending_cell;
+        ctl_snap_slot <= pending_slot;
       end
     end
   end
@@ -54,7 +94,7 @@ module sse_sched_feed
   // tile t takes channels t and 15-t
   sse_clock_gate u_data_gate (
     .clk(clk),
-    .enable((capture & issue_valid) | reset),
+    .enable((capture & pending_valid) | reset),
     .test_enable(test_enable),
     .gated_clock(data_clock)
   );

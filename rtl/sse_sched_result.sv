@@ -28,25 +28,50 @@ module sse_sched_result #(
   logic                    bypass;
   logic                    store;
   logic                    storage_clock;
+  logic                    staged_clock;
+  logic                    staged_valid;
+  logic [63:0]             staged_data;
+  logic                    staged_last;
 
-  // the word at the port sits in its own register, which the east edge's
-  // long wires need
+  // Pushed words are registered first, because the solve's value shift
+  // comes straight from its registers. The word at the port sits in its own
+  // register, which the east edge's long wires need.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      staged_valid <= 1'b0;
+    end else begin
+      staged_valid <= push;
+    end
+  end
+
+  sse_clock_gate u_staged_gate (
+    .clk(clk),
+    .enable(push | reset),
+    .test_enable(test_enable),
+    .gated_clock(staged_clock)
+  );
+
+  always_ff @(posedge staged_clock) begin
+    staged_data <= push_data;
+    staged_last <= push_last;
+  end
+
   assign pop = res_word_valid & res_word_ready;
   assign refill = ~res_word_valid | pop;
-  assign bypass = refill & push & (stored == 4'd0);
-  assign store = push & ~bypass;
-  assign count = stored + {3'b000, res_word_valid};
+  assign bypass = refill & staged_valid & (stored == 4'd0);
+  assign store = staged_valid & ~bypass;
+  assign count = stored + {3'b000, res_word_valid} + {3'b000, staged_valid};
 
   always_ff @(posedge clk) begin
     if (reset) begin
       res_word_valid <= 1'b0;
       res_word_last <= 1'b0;
     end else if (refill) begin
-      res_word_valid <= (stored != 4'd0) | push;
+      res_word_valid <= (stored != 4'd0) | staged_valid;
       if (stored != 4'd0) begin
         res_word_last <= storage[read_index][64];
-      end else if (push) begin
-        res_word_last <= push_last;
+      end else if (staged_valid) begin
+        res_word_last <= staged_last;
       end
     end
   end
@@ -55,7 +80,7 @@ module sse_sched_result #(
     if (refill && stored != 4'd0) begin
       res_word_data <= storage[read_index][63:0];
     end else if (bypass) begin
-      res_word_data <= push_data;
+      res_word_data <= staged_data;
     end
   end
 
@@ -84,7 +109,7 @@ module sse_sched_result #(
 
   always_ff @(posedge storage_clock) begin
     if (store) begin
-      storage[write_index] <= {push_last, push_data};
+      storage[write_index] <= {staged_last, staged_data};
     end
   end
 

@@ -2,7 +2,7 @@ module sse_sched_rows
   import sse_pkg::*;
   import sse_timing_pkg::*;
 #(
-  parameter int PARK_LEAD = 5
+  parameter int PARK_LEAD = 8
 ) (
   input  logic        clk,
   input  logic        reset,
@@ -25,6 +25,9 @@ module sse_sched_rows
   localparam int ROWS = CHANNELS;
   localparam int FIELD_W = 10;
   localparam int STAMP_W = 5;
+  localparam int LOAD_CYCLE = 5;
+  localparam int MERGE_CYCLE = 10;
+  localparam int PARK_CYCLE = 13;
 
   // every tile moves the entries of row k at one cycle after the old cell's
   // last snapshot, the first that follows the last engine write of any entry
@@ -69,7 +72,11 @@ module sse_sched_rows
   logic [ROWS-1:0]               select;
   logic [3:0]                    select_row;
   logic [ROWS-1:0]               occupied;
+  logic [PARK_CYCLE-1:0]         booked;
+  logic                          select_merge;
+  logic                          port_free;
 
+  logic [FIELD_W-1:0]            send_field;
   logic                          send_park;
   logic                          send_load;
   logic                          send_zero;
@@ -114,12 +121,33 @@ module sse_sched_rows
     end
   end
 
-  assign pop = select;
+  // A park controller takes its macro 5 cycles after a row command to load,
+  // 10 cycles after it to read a shared word (rows 8 to 15) and 13 cycles
+  // after it to park. A row is held back while one of these cycles is taken.
+  // The check assumes a load and a shared word, which keeps the row fields
+  // out of the path.
+  assign select_merge = send_park & select_row[3];
+  assign port_free = ~booked[LOAD_CYCLE] & ~((|pending[ROWS-1:ROWS/2]) & booked[MERGE_CYCLE]);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      booked <= '0;
+    end else begin
+      booked <= booked >> 1;
+      if (|pop) begin
+        booked[LOAD_CYCLE-1] <= booked[LOAD_CYCLE] | send_load;
+        booked[MERGE_CYCLE-1] <= booked[MERGE_CYCLE] | select_merge;
+        booked[PARK_CYCLE-1] <= send_park;
+      end
+    end
+  end
+
+  assign pop = port_free ? select : '0;
 
   // the row entries change only when one moves
   sse_clock_gate u_field_gate (
     .clk(clk),
-    .enable((|push) | (|pop) | reset),
+    .enable((|push) | (|pending) | reset),
     .test_enable(test_enable),
     .gated_clock(field_clock)
   );
@@ -199,7 +227,14 @@ module sse_sched_rows
   end
 
   // command to the park controllers
-  assign {send_park, send_load, send_zero, send_cell, send_slot} = head_field[select_row];
+  always_comb begin
+    send_field = '0;
+    for (int row = 0; row < ROWS; row++) begin
+      send_field = send_field | (select[row] ? head_field[row] : '0);
+    end
+  end
+
+  assign {send_park, send_load, send_zero, send_cell, send_slot} = send_field;
   assign send_successor = (send_cell >= 5'(RANGE_CELLS - 4)) ? send_cell - 5'(RANGE_CELLS - 4)
                                                             : send_cell + 5'd4;
 
@@ -207,12 +242,12 @@ module sse_sched_rows
     if (reset) begin
       command_valid <= 1'b0;
     end else begin
-      command_valid <= |pending;
+      command_valid <= |pop;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (|pending) begin
+    if (|pop) begin
       command <= {3'd1, 10'd0, select_row, send_park, send_cell, send_load, send_zero,
                   send_successor, send_slot};
     end

@@ -6,6 +6,7 @@ module sse_sched_stream
   input  logic         reset,
 
   input  logic         decide,
+  input  logic         load,
   input  logic         start,
   output logic         running,
 
@@ -85,6 +86,12 @@ module sse_sched_stream
   logic            preload;
   logic [1:0]      preload_index;
   logic            successor_in_bank;
+  logic            move_valid;
+  logic            move_park;
+  logic            move_load;
+  logic            move_zero;
+  logic [4:0]      move_cell;
+  logic [1:0]      move_slot;
 
   assign stream = turn;
 
@@ -295,10 +302,10 @@ module sse_sched_stream
   always_ff @(posedge clk) begin
     if (reset) begin
       issue_valid <= 1'b0;
-      event_valid <= 1'b0;
+      move_valid <= 1'b0;
     end else if (decide) begin
       issue_valid <= issue;
-      event_valid <= (issue & last_pulse) | preload;
+      move_valid <= (issue & last_pulse) | preload;
     end
   end
 
@@ -315,18 +322,38 @@ module sse_sched_stream
   always_ff @(posedge clk) begin
     if (decide) begin
       if (preload) begin
-        event_park <= 1'b0;
-        event_load <= 1'b1;
-        event_zero <= entry_info[INFO_FIRST];
-        event_cell <= 5'(RANGE_CELLS - 4) + 5'(preload_index);
-        event_slot <= preload_index;
+        move_park <= 1'b0;
+        move_load <= 1'b1;
+        move_zero <= entry_info[INFO_FIRST];
+        move_cell <= 5'(RANGE_CELLS - 4) + 5'(preload_index);
+        move_slot <= preload_index;
       end else begin
-        event_park <= 1'b1;
-        event_load <= successor_in_bank | ~stream_info[INFO_LAST];
-        event_zero <= successor_in_bank & stream_info[INFO_FIRST];
-        event_cell <= current_cell;
-        event_slot <= slot;
+        move_park <= 1'b1;
+        move_load <= successor_in_bank | ~stream_info[INFO_LAST];
+        move_zero <= successor_in_bank & stream_info[INFO_FIRST];
+        move_cell <= current_cell;
+        move_slot <= slot;
       end
+    end
+  end
+
+  // The move is handed on when the frame's data reaches the feed, because the
+  // next decision can come before the frame reaches the tiles.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      event_valid <= 1'b0;
+    end else if (load) begin
+      event_valid <= move_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load) begin
+      event_park <= move_park;
+      event_load <= move_load;
+      event_zero <= move_zero;
+      event_cell <= move_cell;
+      event_slot <= move_slot;
     end
   end
 

@@ -1,6 +1,7 @@
 module sse_snap_buf (
   input  logic clk,
   input  logic core_reset,
+  input  logic test_enable,
   output logic busy,
   input  logic write_lo_valid,
   input  logic write_lo_bank,
@@ -16,10 +17,15 @@ module sse_snap_buf (
   output logic [511:0] buf_rd_data
 );
 
-  logic [2:0] read_bank_delay;
+  localparam int SELECT_COPIES = 16;
+  localparam int SELECT_WIDTH = 512 / SELECT_COPIES;
+
+  logic [1:0] read_bank_delay;
+  logic [SELECT_COPIES-1:0] read_select;
   logic [2:0] read_pipe;
   logic [1:0] request_pipe;
   logic [511:0] bank_data [2];
+  logic output_clock;
 
   for (genvar bank = 0; bank < 2; bank++) begin : g_bank
     logic read;
@@ -53,15 +59,33 @@ module sse_snap_buf (
     );
   end
 
-  // request, macro and capture: data three cycles after the request
+  // request, macro, capture and bank select: data four cycles after the request
   always_ff @(posedge clk) begin
-    read_bank_delay <= {read_bank_delay[1:0], buf_rd_bank};
+    read_bank_delay <= {read_bank_delay[0], buf_rd_bank};
   end
 
-  assign buf_rd_data = read_bank_delay[2] ? bank_data[1] : bank_data[0];
+  // bank select, one copy a channel
+  always_ff @(posedge clk) begin
+    read_select <= {SELECT_COPIES{read_bank_delay[1]}};
+  end
+
+  sse_clock_gate u_output_gate (
+    .clk(clk),
+    .enable(read_pipe[2]),
+    .test_enable(test_enable),
+    .gated_clock(output_clock)
+  );
+
+  always_ff @(posedge output_clock) begin
+    for (int copy = 0; copy < SELECT_COPIES; copy++) begin
+      buf_rd_data[SELECT_WIDTH * copy +: SELECT_WIDTH] <= read_select[copy]
+                                                        ? bank_data[1][SELECT_WIDTH * copy +: SELECT_WIDTH]
+                                                        : bank_data[0][SELECT_WIDTH * copy +: SELECT_WIDTH];
+    end
+  end
 
   // the group clock must run until the macro has taken a request and the
-  // capture flop has taken its data.
+  // output register has taken its data.
   always_ff @(posedge clk) begin
     if (core_reset) begin
       read_pipe <= '0;

@@ -2,6 +2,7 @@ module sse_snap_in (
   input  logic clk,
   input  logic core_reset,
   input  logic core_port_enable,
+  input  logic test_enable,
   input  logic snap_in_valid,
   input  logic [127:0] snap_in_data,
   input  logic snap_in_last,
@@ -74,11 +75,24 @@ module sse_snap_in (
   logic [1:0] ahead;
   logic crosses_slot;
   logic crosses_bank;
-  logic step_bank [3];
-  logic [7:0] step_slot [3];
+  logic slot_step;
+  logic slot_jump;
+  logic next_bank;
+  logic [7:0] next_slot;
+  logic after_bank;
+  logic [7:0] after_slot;
+  logic look_bank [3];
+  logic [7:0] look_slot [3];
+  logic [1:0] bank_cleared;
+  logic [15:0] group_flags [3];
+  logic [3:0] group_index [3];
+  logic group_bank [3];
+  logic group_hit [3];
   logic [2:0] slot_free;
+  logic slot_moved;
   logic slot_stepped;
   logic slot_jumped;
+  logic jump_recent;
   logic current_free;
   logic next_free;
   logic slots_ok;
@@ -163,16 +177,26 @@ module sse_snap_in (
   end
 
   // beat assembly, two beats to a macro word
-  always_ff @(posedge clk) begin
-    if (beat_valid && !discarding) begin
-      case (beat_index)
-        2'd0: write_lo_data[127:0] <= beat_data;
-        2'd1: write_lo_data[255:128] <= beat_data;
-        2'd2: write_hi_data[127:0] <= beat_data;
-        default: write_hi_data[255:128] <= beat_data;
-      endcase
+  // The quarters load on gated clocks, because their flops are spread from
+  // the west edge to bank B and a decoded data enable would have to reach them.
+  for (genvar quarter = 0; quarter < 4; quarter++) begin : g_quarter
+    logic quarter_clock;
+    logic [127:0] quarter_data;
+
+    sse_clock_gate u_quarter_gate (
+      .clk(clk),
+      .enable(beat_valid & ~discarding & (beat_index == 2'(quarter))),
+      .test_enable(test_enable),
+      .gated_clock(quarter_clock)
+    );
+
+    always_ff @(posedge quarter_clock) begin
+      quarter_data <= beat_data;
     end
   end
+
+  assign write_lo_data = {g_quarter[1].quarter_data, g_quarter[0].quarter_data};
+  assign write_hi_data = {g_quarter[3].quarter_data, g_quarter[2].quarter_data};
 
   always_ff @(posedge clk) begin
     if (beat_valid && !discarding && beat_index == 2'd1) begin
@@ -291,10 +315,11 @@ module sse_snap_in (
       end
     end
 
-    // slots read since the bank became full may be written again before the
-    // bank is released, so the input need not wait for the whole bank.
+    // Slots read since the bank became full may be written again before the
+    // bank is released, so the input need not wait for the whole bank. The
+    // flags count only while the bank is full, so no reset clears them.
     always_ff @(posedge clk) begin
-      if (core_reset || full_set[bank]) begin
+      if (full_set[bank]) begin
         read_done[bank] <= '0;
       end else if (buf_rd_en && buf_rd_bank == bank && buf_bank_full[bank]) begin
         read_done[bank] <= read_done[bank] | (240'(1) << buf_rd_addr);
@@ -304,50 +329,107 @@ module sse_snap_in (
     assign buf_bank_info[36 * bank +: 36] = info[bank];
   end
 
-  // Slot lookups are registered, one cycle ahead, for the slot and the two
-  // after it, because the 240-way select does not fit in front of port_ready.
-  // A lookup can only be too pessimistic a cycle late: a slot becomes free by
-  // a read or a release, and it is taken again only by this writer.
-  assign step_bank[0] = write_bank;
-  assign step_slot[0] = slot;
+  // The next two slots are kept in registers beside the slot, so that no
+  // increment sits in front of the lookups.
+  assign slot_step = beat_valid & ~discarding & (beat_index == 2'd3) & ~early_last & ~missing_last;
+  assign slot_jump = early_last | missing_last;
 
-  for (genvar step = 1; step < 3; step++) begin : g_step
-    assign step_bank[step] = (step_slot[step - 1] == LAST_SLOT) ? ~step_bank[step - 1] : step_bank[step - 1];
-    assign step_slot[step] = (step_slot[step - 1] == LAST_SLOT) ? 8'd0 : step_slot[step - 1] + 1'b1;
-  end
-
-  for (genvar step = 0; step < 3; step++) begin : g_lookup
-    always_ff @(posedge clk) begin
-      if (core_reset) begin
-        slot_free[step] <= 1'b0;
-      end else begin
-        slot_free[step] <= ~complete[step_bank[step]]
-                         & (~buf_bank_full[step_bank[step]]
-                            | (|(read_done[step_bank[step]] & (240'(1) << step_slot[step]))));
-      end
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      next_bank <= 1'b0;
+      next_slot <= 8'd1;
+      after_bank <= 1'b0;
+      after_slot <= 8'd2;
+    end else if (slot_jump) begin
+      next_bank <= write_bank;
+      next_slot <= line_base + 8'd1;
+      after_bank <= write_bank;
+      after_slot <= line_base + 8'd2;
+    end else if (slot_step) begin
+      next_bank <= after_bank;
+      next_slot <= after_slot;
+      after_bank <= (after_slot == LAST_SLOT) ? ~after_bank : after_bank;
+      after_slot <= (after_slot == LAST_SLOT) ? 8'd0 : after_slot + 8'd1;
     end
   end
 
-  // how the slot moved at the edge that loaded the lookups
+  assign look_bank[0] = write_bank;
+  assign look_slot[0] = slot;
+  assign look_bank[1] = next_bank;
+  assign look_slot[1] = next_slot;
+  assign look_bank[2] = after_bank;
+  assign look_slot[2] = after_slot;
+
+  // Slot lookups take two registered stages, for the slot and the two after
+  // it. The first picks 16 read flags and notes a read of the slot in the same
+  // cycle, so a read reaches port_ready no later than with a single stage.
+  // A lookup can only be too pessimistic: a slot becomes free by a read or a
+  // release, and it is taken again only by this writer.
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      bank_cleared <= '0;
+    end else begin
+      bank_cleared <= full_set;
+    end
+  end
+
+  for (genvar look = 0; look < 3; look++) begin : g_lookup
+    logic [255:0] flags;
+    logic group_free;
+
+    assign flags = {16'd0, read_done[look_bank[look]]};
+
+    always_ff @(posedge clk) begin
+      group_flags[look] <= flags[16 * look_slot[look][7:4] +: 16];
+      group_index[look] <= look_slot[look][3:0];
+      group_bank[look] <= look_bank[look];
+    end
+
+    always_ff @(posedge clk) begin
+      if (core_reset) begin
+        group_hit[look] <= 1'b0;
+      end else begin
+        group_hit[look] <= buf_rd_en & (buf_rd_bank == look_bank[look]) & buf_bank_full[look_bank[look]]
+                         & (buf_rd_addr == look_slot[look]);
+      end
+    end
+
+    // flags read before the bank became full again belong to its last fill
+    assign group_free = ~bank_cleared[group_bank[look]]
+                      & (group_flags[look][group_index[look]] | group_hit[look]);
+
+    assign slot_free[look] = ~complete[group_bank[look]] & (~buf_bank_full[group_bank[look]] | group_free);
+  end
+
+  // The second stage also takes in how the slot moved at the two edges since
+  // the lookups started, which can be at most one step or a jump.
+  assign slot_moved = slot_step | slot_stepped;
+
   always_ff @(posedge clk) begin
     if (core_reset) begin
       slot_stepped <= 1'b0;
       slot_jumped <= 1'b0;
+      jump_recent <= 1'b0;
+      current_free <= 1'b0;
+      next_free <= 1'b0;
     end else begin
-      slot_stepped <= beat_valid & ~discarding & (beat_index == 2'd3) & ~early_last & ~missing_last;
-      slot_jumped <= early_last | missing_last;
+      slot_stepped <= slot_step;
+      slot_jumped <= slot_jump;
+      jump_recent <= slot_jump | slot_jumped;
+      current_free <= slot_moved ? slot_free[1] : slot_free[0];
+      next_free <= slot_moved ? slot_free[2] : slot_free[1];
     end
   end
-
-  assign current_free = slot_stepped ? slot_free[1] : slot_free[0];
-  assign next_free = slot_stepped ? slot_free[2] : slot_free[1];
 
   // ready looks ahead by the beats that may still arrive before it takes
   // effect: the one in the port register and the one at the port now
   assign ahead = {1'b0, beat_valid} + {1'b0, port_ready};
   assign crosses_slot = ({1'b0, beat_index} + {1'b0, ahead}) > 3'd3;
   assign crosses_bank = crosses_slot & (slot == LAST_SLOT);
-  assign slots_ok = discarding | (~slot_jumped & current_free & (~crosses_slot | next_free));
+  // Right after a bad line the slot is the first of its line, which took a beat
+  // of that line and is therefore free, and no beat can reach the next slot
+  // before the lookups have caught up.
+  assign slots_ok = discarding | jump_recent | (current_free & (~crosses_slot | next_free));
   assign dwell_ok = enable | (in_dwell & ~(current_last & crosses_bank));
 
   always_ff @(posedge clk) begin

@@ -91,6 +91,8 @@ module sse_top
   logic [TILES-1:0] bcast_tile_valid;
   logic [BCAST_LANES-1:0][BCAST_W-1:0] bcast_lane_word;
   logic [BCAST_LANES-1:0] bcast_lane_valid;
+  logic [BCAST_LANES-1:0][BCAST_W-1:0] bcast_lane_word_east;
+  logic [BCAST_LANES-1:0] bcast_lane_valid_east;
   logic [TILES-1:0][63:0] xchg_out_data;
   logic [TILES-1:0] xchg_out_valid;
   logic [TILES-1:0][63:0] xchg_in_left;
@@ -107,6 +109,18 @@ module sse_top
   logic [TILES-1:0][1:0] park_rd_en;
   logic [TILES-1:0][1:0][PARK_ADDR_W-1:0] park_rd_addr;
   logic [TILES-1:0][63:0] park_rd_data;
+  logic [4:0] park_sram_op;
+  logic [4:0] park_sram_index;
+  logic [4:0] park_sram_cell;
+  logic [3:0] park_sram_shared;
+  logic [2:0] park_sram_tile;
+  logic [5:0] park_action_op;
+  logic [4:0] park_action_index;
+  logic [1:0] park_action_slot;
+  logic [2:0] park_action_flags;
+  logic park_action_upper;
+  logic park_scale_right;
+  logic [4:0] park_scale_amount;
   logic [TILES-1:0] park_result_valid;
   logic [TILES-1:0][63:0] park_result;
 
@@ -205,6 +219,7 @@ module sse_top
     .clk(input_clock),
     .core_reset(core_reset),
     .core_port_enable(core_port_enable),
+    .test_enable(test_enable),
     .snap_in_valid(snap_in_valid),
     .snap_in_data(snap_in_data),
     .snap_in_last(snap_in_last),
@@ -239,6 +254,7 @@ module sse_top
   sse_snap_buf u_snap_buf (
     .clk(input_clock),
     .core_reset(core_reset),
+    .test_enable(test_enable),
     .busy(buffer_busy),
     .write_lo_valid(write_lo_valid),
     .write_lo_bank(write_lo_bank),
@@ -307,6 +323,8 @@ module sse_top
     .tile_valid(bcast_tile_valid),
     .lane_word(bcast_lane_word),
     .lane_valid(bcast_lane_valid),
+    .lane_word_east(bcast_lane_word_east),
+    .lane_valid_east(bcast_lane_valid_east),
     .xchg_out_data(xchg_out_data),
     .xchg_out_valid(xchg_out_valid),
     .xchg_in_left(xchg_in_left),
@@ -323,14 +341,43 @@ module sse_top
     .gated_clock(park_clock)
   );
 
+  sse_park_control u_park_control (
+    .clk(park_clock),
+    .reset(core_reset),
+    .command_valid(park_command_valid),
+    .command(park_command),
+    .sram_op(park_sram_op),
+    .sram_index(park_sram_index),
+    .sram_cell(park_sram_cell),
+    .sram_shared(park_sram_shared),
+    .sram_tile(park_sram_tile),
+    .action_op(park_action_op),
+    .action_index(park_action_index),
+    .action_slot(park_action_slot),
+    .action_flags(park_action_flags),
+    .action_upper(park_action_upper),
+    .scale_right(park_scale_right),
+    .scale_amount(park_scale_amount)
+  );
+
   for (genvar tile = 0; tile < TILES; tile++) begin : g_park
     sse_park #(
       .TILE(tile)
     ) u_park (
       .clk(park_clock),
       .reset(core_reset),
-      .command_valid(park_command_valid),
-      .command(park_command),
+      .sram_op(park_sram_op),
+      .sram_index(park_sram_index),
+      .sram_cell(park_sram_cell),
+      .sram_shared(park_sram_shared),
+      .sram_tile(park_sram_tile),
+      .action_op(park_action_op),
+      .action_index(park_action_index),
+      .action_slot(park_action_slot),
+      .action_flags(park_action_flags),
+      .action_upper(park_action_upper),
+      .scale_right(park_scale_right),
+      .scale_amount(park_scale_amount),
       .result_valid(park_result_valid[tile]),
       .result(park_result[tile]),
       .park_wr_en(park_wr_en[tile]),
@@ -363,8 +410,8 @@ module sse_top
     .drain_valid(vstore_drain_valid),
     .drain_half(vstore_drain_half),
     .drain_ready(vstore_drain_ready),
-    .lane_word(bcast_lane_word),
-    .lane_valid(bcast_lane_valid),
+    .lane_word(bcast_lane_word_east),
+    .lane_valid(bcast_lane_valid_east),
     .result_valid(vstore_result_valid),
     .result_data(vstore_result_data),
     .result_last(vstore_result_last),
@@ -502,8 +549,8 @@ module sse_top
     .ctl_status(tile_status[2]),
     .bcast_out_word(bcast_tile_word[2]),
     .bcast_out_valid(bcast_tile_valid[2]),
-    .bcast_in_word(bcast_lane_word),
-    .bcast_in_valid(bcast_lane_valid),
+    .bcast_in_word(bcast_lane_word_east),
+    .bcast_in_valid(bcast_lane_valid_east),
     .park_wr_en(park_wr_en[2]),
     .park_wr_addr(park_wr_addr[2]),
     .park_wr_data(park_wr_data[2]),
@@ -536,8 +583,8 @@ module sse_top
     .ctl_status(tile_status[3]),
     .bcast_out_word(bcast_tile_word[3]),
     .bcast_out_valid(bcast_tile_valid[3]),
-    .bcast_in_word(bcast_lane_word),
-    .bcast_in_valid(bcast_lane_valid),
+    .bcast_in_word(bcast_lane_word_east),
+    .bcast_in_valid(bcast_lane_valid_east),
     .park_wr_en(park_wr_en[3]),
     .park_wr_addr(park_wr_addr[3]),
     .park_wr_data(park_wr_data[3]),
@@ -570,8 +617,8 @@ module sse_top
     .ctl_status(tile_status[4]),
     .bcast_out_word(bcast_tile_word[4]),
     .bcast_out_valid(bcast_tile_valid[4]),
-    .bcast_in_word(bcast_lane_word),
-    .bcast_in_valid(bcast_lane_valid),
+    .bcast_in_word(bcast_lane_word_east),
+    .bcast_in_valid(bcast_lane_valid_east),
     .park_wr_en(park_wr_en[4]),
     .park_wr_addr(park_wr_addr[4]),
     .park_wr_data(park_wr_data[4]),
@@ -604,8 +651,8 @@ module sse_top
     .ctl_status(tile_status[5]),
     .bcast_out_word(bcast_tile_word[5]),
     .bcast_out_valid(bcast_tile_valid[5]),
-    .bcast_in_word(bcast_lane_word),
-    .bcast_in_valid(bcast_lane_valid),
+    .bcast_in_word(bcast_lane_word_east),
+    .bcast_in_valid(bcast_lane_valid_east),
     .park_wr_en(park_wr_en[5]),
     .park_wr_addr(park_wr_addr[5]),
     .park_wr_data(park_wr_data[5]),

@@ -114,7 +114,7 @@ module res_tb;
     #20000;
     rst_n = 1'b1;
     wait (received == 2000);
-    check(sent - received <= 2, "at most two words inside");
+    check(sent - received <= 4, "at most four words inside");
 
     // core reset in mid-traffic drops the words inside
     @(negedge clk);

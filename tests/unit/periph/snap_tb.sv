@@ -4,6 +4,8 @@ module snap_tb;
 
   localparam int BEATS_PER_LINE = 120;
   localparam int STREAM_LAG = 3;
+  // data 4 cycles after the read, checked at the edge that ends that cycle
+  localparam int READ_CHECK = 5;
 
   typedef struct {
     logic [127:0] data;
@@ -82,6 +84,7 @@ module snap_tb;
     .clk(input_clock),
     .core_reset(core_reset),
     .core_port_enable(core_port_enable),
+    .test_enable(1'b0),
     .snap_in_valid(snap_in_valid),
     .snap_in_data(snap_in_data),
     .snap_in_last(snap_in_last),
@@ -116,6 +119,7 @@ module snap_tb;
   sse_snap_buf u_buf (
     .clk(input_clock),
     .core_reset(core_reset),
+    .test_enable(1'b0),
     .busy(buffer_busy),
     .write_lo_valid(write_lo_valid),
     .write_lo_bank(write_lo_bank),
@@ -210,10 +214,10 @@ module snap_tb;
   int stream_fill [3];
   int stream_count [3];
   int fill_reads [int];
-  int read_fill [5];
-  int read_pulse [5];
-  int read_cell [5];
-  bit read_valid [5];
+  int read_fill [READ_CHECK + 1];
+  int read_pulse [READ_CHECK + 1];
+  int read_cell [READ_CHECK + 1];
+  bit read_valid [READ_CHECK + 1];
   int frame_count = 0;
   int reads_done = 0;
   int line_offset = 0;
@@ -228,19 +232,20 @@ module snap_tb;
     int pulse;
     buf_rd_en <= 1'b0;
     buf_release <= '0;
-    for (int i = 4; i > 0; i--) begin
+    for (int i = READ_CHECK; i > 0; i--) begin
       read_valid[i] = read_valid[i - 1];
       read_fill[i] = read_fill[i - 1];
       read_pulse[i] = read_pulse[i - 1];
       read_cell[i] = read_cell[i - 1];
     end
     read_valid[0] = 1'b0;
-    if (read_valid[4]) begin
+    if (read_valid[READ_CHECK]) begin
       for (int beat = 0; beat < 4; beat++) begin
         check(buf_rd_data[128 * beat +: 128]
-              == beat_word(line_offset + read_fill[4] * 8 + read_pulse[4], read_cell[4], beat),
-              $sformatf("read data fill %0d pulse %0d cell %0d beat %0d: %h", read_fill[4], read_pulse[4],
-                        read_cell[4], beat, buf_rd_data[128 * beat +: 128]));
+              == beat_word(line_offset + read_fill[READ_CHECK] * 8 + read_pulse[READ_CHECK],
+                           read_cell[READ_CHECK], beat),
+              $sformatf("read data fill %0d pulse %0d cell %0d beat %0d: %h", read_fill[READ_CHECK],
+                        read_pulse[READ_CHECK], read_cell[READ_CHECK], beat, buf_rd_data[128 * beat +: 128]));
       end
       reads_done++;
     end
@@ -298,7 +303,7 @@ module snap_tb;
     fill_reads.delete();
     expected_tag.delete();
     frame_count = 0;
-    for (int i = 0; i < 5; i++) begin
+    for (int i = 0; i <= READ_CHECK; i++) begin
       read_valid[i] = 1'b0;
     end
   endtask

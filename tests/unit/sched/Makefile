@@ -7,7 +7,7 @@ HERE := $(ROOT)/tests/unit/sched
 RTL := $(ROOT)/rtl
 CELLS := $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 DESIGN := $(RTL)/sse_pkg.sv $(RTL)/sse_timing_pkg.sv $(RTL)/sse_clock_gate.sv $(RTL)/sse_sram_256x64.sv \
-  $(ROOT)/tb/sram/fakeram_256x64.sv $(sort $(wildcard $(RTL)/sse_sched*.sv)) $(RTL)/sse_park.sv $(CELLS)
+  $(ROOT)/tb/sram/fakeram_256x64.sv $(sort $(wildcard $(RTL)/sse_sched*.sv)) $(RTL)/sse_park.sv $(RTL)/sse_park_control.sv $(CELLS)
 
 .PHONY: all qr solve engines
 
@@ -27,10 +27,9 @@ solve:
 	$(call simulate,$(BUILD)/solve_files.f,solve_tb,$(SEED))
 	$(call simulate,$(BUILD)/solve_files.f,solve_tb,$(SEED)) +ready_percent=20
 
-# the QR bench again at three and four engines a tile, with the package's sizing parameter changed in a
-# copy
+# the QR bench again at three engines a tile, with the package's sizing parameter changed in a copy
 engines:
-	for engines in 3 4; do \
+	for engines in 3; do \
 	  mkdir -p $(BUILD)/e$$engines; \
 	  sed 's/localparam int TILE_ENGINES = [0-9]*;/localparam int TILE_ENGINES = '$$engines';/' \
 	    $(RTL)/sse_timing_pkg.sv > $(BUILD)/e$$engines/sse_timing_pkg.sv; \

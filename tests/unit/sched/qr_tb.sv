@@ -82,7 +82,6 @@ module qr_tb;
   int snapshots;
 
   int errors = 0;
-  int queue_most = 0;
   int words = 0;
   int expect_dwell = 0;
   int expect_cell = 0;
@@ -239,14 +238,57 @@ module qr_tb;
     end
   end
 
+  // shared part of the park controllers
+  logic [4:0] park_sram_op;
+  logic [4:0] park_sram_index;
+  logic [4:0] park_sram_cell;
+  logic [3:0] park_sram_shared;
+  logic [2:0] park_sram_tile;
+  logic [5:0] park_action_op;
+  logic [4:0] park_action_index;
+  logic [1:0] park_action_slot;
+  logic [2:0] park_action_flags;
+  logic park_action_upper;
+  logic park_scale_right;
+  logic [4:0] park_scale_amount;
+
+  sse_park_control u_park_control (
+    .clk(park_clock),
+    .reset(reset),
+    .command_valid(park_command_valid),
+    .command(park_command),
+    .sram_op(park_sram_op),
+    .sram_index(park_sram_index),
+    .sram_cell(park_sram_cell),
+    .sram_shared(park_sram_shared),
+    .sram_tile(park_sram_tile),
+    .action_op(park_action_op),
+    .action_index(park_action_index),
+    .action_slot(park_action_slot),
+    .action_flags(park_action_flags),
+    .action_upper(park_action_upper),
+    .scale_right(park_scale_right),
+    .scale_amount(park_scale_amount)
+  );
+
   for (genvar tile = 0; tile < TILES; tile++) begin : g_tile
     sse_park #(
       .TILE(tile)
     ) u_park (
       .clk(park_clock),
       .reset(reset),
-      .command_valid(park_command_valid),
-      .command(park_command),
+      .sram_op(park_sram_op),
+      .sram_index(park_sram_index),
+      .sram_cell(park_sram_cell),
+      .sram_shared(park_sram_shared),
+      .sram_tile(park_sram_tile),
+      .action_op(park_action_op),
+      .action_index(park_action_index),
+      .action_slot(park_action_slot),
+      .action_flags(park_action_flags),
+      .action_upper(park_action_upper),
+      .scale_right(park_scale_right),
+      .scale_amount(park_scale_amount),
       .result_valid(park_result_valid[tile]),
       .result(park_result[tile]),
       .park_wr_en(park_wr_en[tile]),
@@ -417,19 +459,6 @@ module qr_tb;
     next_packet();
   end
 
-  // fill of the park write queues
-  always @(posedge clk) begin
-    if (g_tile[0].u_park.queue_count > queue_most) begin
-      queue_most = g_tile[0].u_park.queue_count;
-    end
-    if (g_tile[1].u_park.queue_count > queue_most) begin
-      queue_most = g_tile[1].u_park.queue_count;
-    end
-    if (g_tile[7].u_park.queue_count > queue_most) begin
-      queue_most = g_tile[7].u_park.queue_count;
-    end
-  end
-
   // result packets
   always @(posedge clk) begin
     res_word_ready <= ($urandom_range(99) < ready_percent);
@@ -476,7 +505,6 @@ module qr_tb;
       total_errors++;
     end
     $display("snapshots %0d, engine reads checked %0d, result words %0d", snapshots, total_checks, words);
-    $display("FIGURE park_queue_most %0d", queue_most);
     for (int bank = 1; bank < dwell_banks[0]; bank++) begin
       $display("FIGURE bank_%0d_cycles %0d", bank, bank_start[0][bank] - bank_start[0][bank-1]);
       if (bank_start[0][bank] - bank_start[0][bank-1] != SNAPSHOTS_PER_BANK * FRAME && refill_delay == 0) begin

@@ -221,14 +221,57 @@ module solve_tb;
 
   assign tile_status = '0;
 
+  // shared part of the park controllers
+  logic [4:0] park_sram_op;
+  logic [4:0] park_sram_index;
+  logic [4:0] park_sram_cell;
+  logic [3:0] park_sram_shared;
+  logic [2:0] park_sram_tile;
+  logic [5:0] park_action_op;
+  logic [4:0] park_action_index;
+  logic [1:0] park_action_slot;
+  logic [2:0] park_action_flags;
+  logic park_action_upper;
+  logic park_scale_right;
+  logic [4:0] park_scale_amount;
+
+  sse_park_control u_park_control (
+    .clk(clk),
+    .reset(reset),
+    .command_valid(park_command_valid),
+    .command(park_command),
+    .sram_op(park_sram_op),
+    .sram_index(park_sram_index),
+    .sram_cell(park_sram_cell),
+    .sram_shared(park_sram_shared),
+    .sram_tile(park_sram_tile),
+    .action_op(park_action_op),
+    .action_index(park_action_index),
+    .action_slot(park_action_slot),
+    .action_flags(park_action_flags),
+    .action_upper(park_action_upper),
+    .scale_right(park_scale_right),
+    .scale_amount(park_scale_amount)
+  );
+
   for (genvar tile = 0; tile < TILES; tile++) begin : g_tile
     sse_park #(
       .TILE(tile)
     ) u_park (
       .clk(clk),
       .reset(reset),
-      .command_valid(park_command_valid),
-      .command(park_command),
+      .sram_op(park_sram_op),
+      .sram_index(park_sram_index),
+      .sram_cell(park_sram_cell),
+      .sram_shared(park_sram_shared),
+      .sram_tile(park_sram_tile),
+      .action_op(park_action_op),
+      .action_index(park_action_index),
+      .action_slot(park_action_slot),
+      .action_flags(park_action_flags),
+      .action_upper(park_action_upper),
+      .scale_right(park_scale_right),
+      .scale_amount(park_scale_amount),
       .result_valid(park_result_valid[tile]),
       .result(park_result[tile]),
       .park_wr_en(park_wr_en[tile]),
