@@ -28,7 +28,6 @@ module sse_tb;
   localparam int RING_BANKS_W = 8;
   localparam int RING_SHIFT_LSB = 40;
   localparam int RING_READOUT_BIT = 43;
-  localparam int RING_ENABLE_BIT = 44;
   localparam int RING_CLEAR_BIT = 45;
   localparam int RING_RESERVED_BIT = 30;
   localparam int RING_APPLY_CYCLES = 8;
@@ -142,6 +141,8 @@ module sse_tb;
   int result_index = 0;
   int result_limit = 0;
   int result_ready_percent = 100;
+  int ready_stall_percent = 0;
+  int ready_stall_cycles = 0;
   int first_result_cycle = -1;
   realtime first_result_ns = 0.0;
   bit word_is_header = 1'b1;
@@ -410,7 +411,15 @@ module sse_tb;
         if (res_out_valid && res_out_ready) check_result();
       end
     end
-    res_out_ready <= chance(result_ready_percent);
+    if (ready_stall_cycles > 0) begin
+      ready_stall_cycles--;
+      res_out_ready <= 1'b0;
+    end else if (chance(ready_stall_percent)) begin
+      ready_stall_cycles = 16 + next_random() % 64;
+      res_out_ready <= 1'b0;
+    end else begin
+      res_out_ready <= chance(result_ready_percent);
+    end
   end
 
   task automatic wait_results(input int limit_cycles);
@@ -658,6 +667,7 @@ module sse_tb;
     start_up();
     apply_config(dwell_config[0]);
     result_limit = result_total;
+    ready_stall_percent = 2;
     send_beats(0, beat_total, SOURCE_FULL, 0);
     wait_results(20000 * dwell_total + 17000 * (result_total / SOLVE_WORDS));
   endtask
@@ -668,6 +678,7 @@ module sse_tb;
     apply_config(dwell_config[0]);
     result_limit = result_total;
     result_ready_percent = 45;
+    ready_stall_percent = 1;
     send_beats(0, beat_total, SOURCE_RANDOM, 70);
     wait_results(30000);
   endtask
@@ -676,7 +687,6 @@ module sse_tb;
     logic [RING_W-1:0] pattern;
     logic [RING_W-1:0] previous;
     logic [RING_W-1:0] status;
-    logic [RING_W-1:0] disabled;
 
     load_case("ring");
     start_up();
@@ -727,16 +737,21 @@ module sse_tb;
     settle();
     wait_results(40000);
 
-    // With enable clear no dwell starts, so an offered beat waits until enable is set again.
-    disabled = ring_word(dwell_config[0]);
-    disabled[RING_ENABLE_BIT] = 1'b0;
-    apply_word(disabled);
+    // A second update two cycles after the first copies the status word into the shadow while the
+    // first word is still in flight. The last update must win, and bit 44 of the status word (enable,
+    // there line_count bit 12) is clear, so no dwell may start and an offered beat must wait.
+    ring_settle();
+    ring_shift(ring_word(dwell_config[0]), previous);
+    ring_pulse_update();
+    ring_pulse_update();
+    repeat (RING_APPLY_CYCLES) @(posedge ring_clk);
+    settle();
     snap_in_valid = 1'b1;
     snap_in_data = beats[0][127:0];
     snap_in_last = 1'b0;
     repeat (200) begin
       @(posedge clk);
-      if (snap_in_ready !== 1'b0) fail("snap_in_ready not low at a dwell boundary with enable clear");
+      if (snap_in_ready !== 1'b0) fail("snap_in_ready not low at a dwell boundary after the last update cleared enable");
     end
     #(drive_ns);
     snap_in_valid = 1'b0;

@@ -1,0 +1,143 @@
+#!/usr/bin/env python3
+import argparse
+import concurrent.futures
+import glob
+import json
+import os
+import pathlib
+import subprocess
+import sys
+import time
+
+ROOT = pathlib.Path(__file__).resolve().parents[2]
+
+
+def run_name(plusargs):
+    return ",".join(arg.lstrip("+") for arg in plusargs.split())
+
+
+def verdict(lines, code):
+    own = [line for line in lines if not line.startswith("- ")]
+    if code != 0:
+        return f"FAIL (exit {code})"
+    if any("BENCH FAIL" in line or line.startswith("%Error") for line in own):
+        return "FAIL"
+    if not own or own[-1].strip() != "BENCH PASS":
+        return "FAIL (no BENCH PASS at the end)"
+    return "PASS"
+
+
+def kit_cells(platform):
+    pattern = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", platform,
+                           "verilog", "stdcell", "*SEQ*RVT*TT*.v")
+    return sorted(glob.glob(pattern))
+
+
+def build(design, root, folder, jobs, cells):
+    bench = design["bench"]
+    files = design["files"] + bench["files"]
+    includes = design.get("inc", []) + bench.get("inc", [])
+    defines = design.get("defines", []) + bench.get("defines", [])
+    command = ["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style",
+               "--top-module", bench["top"], "-Mdir", str(folder / "obj"), "-o", "sim",
+               "--build-jobs", str(jobs)]
+    if bench.get("timescale"):
+        command += ["--timescale", bench["timescale"]]
+    command += [f"-I{root / path}" for path in includes]
+    command += [f"+define+{name}" for name in defines]
+    command += [str(root / path) for path in files]
+    for path in cells:
+        command += ["-v", path]
+    log = folder / "build.log"
+    started = time.time()
+    with open(log, "w") as output:
+        code = subprocess.call(command, cwd=root, stdout=output, stderr=subprocess.STDOUT)
+    print(f"build: {time.time() - started:.1f} s, log {log}")
+    if code != 0:
+        print(log.read_text()[-3000:])
+    return code == 0
+
+
+def simulate(binary, root, folder, plusargs, period, timeout):
+    name = run_name(plusargs)
+    command = [str(binary)] + plusargs.split() + [f"+period_ns={period}"]
+    started = time.time()
+    try:
+        done = subprocess.run(command, cwd=root, capture_output=True, text=True, timeout=timeout)
+        text = done.stdout + done.stderr
+        code = done.returncode
+    except subprocess.TimeoutExpired as expired:
+        partial = expired.stdout or ""
+        text = partial.decode(errors="replace") if isinstance(partial, bytes) else partial
+        code = "timeout"
+    seconds = time.time() - started
+    (folder / "logs" / f"{name}.log").write_text(text)
+    lines = text.splitlines()
+    result = verdict(lines, 0 if code == 0 else code)
+    figures = [line.split(None, 1)[1] for line in lines if line.startswith("FIGURE ")]
+    errors = [line for line in lines if line.startswith("ERROR")][:3]
+    return name, result, seconds, figures, errors
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Build the top-level testbench and run some or all of its runs.")
+    parser.add_argument("tests", nargs="*", help="test names (workload, ring, ...); default all runs of design.json")
+    parser.add_argument("--root", default=str(ROOT), help="project root, where the runs start")
+    parser.add_argument("--design", default="design.json", help="design description, relative to the root")
+    parser.add_argument("--build", default="build/bench", help="build folder, relative to the root")
+    parser.add_argument("--jobs", type=int, default=os.cpu_count() or 4, help="runs and compile jobs in parallel")
+    parser.add_argument("--timeout", type=float, default=120.0, help="seconds a run may take")
+    parser.add_argument("--seed", type=int, help="add +seed=N to every run")
+    parser.add_argument("--no-build", action="store_true", help="reuse the last build")
+    parser.add_argument("--cells", action="append",
+                        help="library file of the kit cells that the RTL instantiates (clock gates); "
+                             "default: the platform's sequential cells under $FLOW_HOME")
+    options = parser.parse_args()
+
+    root = pathlib.Path(options.root).resolve()
+    design = json.loads((root / options.design).read_text())
+    folder = (root / options.build).resolve()
+    (folder / "logs").mkdir(parents=True, exist_ok=True)
+
+    missing = [path for path in design["bench"].get("data", []) if not (root / path).exists()]
+    if missing:
+        print("missing bench data: " + ", ".join(missing))
+        return 1
+
+    runs = design["bench"]["plusargs"]
+    if options.tests:
+        runs = [plusargs for plusargs in runs if any(f"+test={test}" in plusargs.split() for test in options.tests)]
+        known = {arg.split("=", 1)[1] for plusargs in runs for arg in plusargs.split() if arg.startswith("+test=")}
+        for test in options.tests:
+            if test not in known:
+                runs.append(f"+test={test}")
+    if options.seed is not None:
+        runs = [" ".join([arg for arg in plusargs.split() if not arg.startswith("+seed=")] + [f"+seed={options.seed}"])
+                for plusargs in runs]
+    if not runs:
+        print("no runs selected")
+        return 1
+
+    cells = options.cells if options.cells is not None else kit_cells(design.get("platform", "asap7"))
+    if not options.no_build and not build(design, root, folder, options.jobs, cells):
+        return 1
+    binary = folder / "obj" / "sim"
+    period = design["clocks"][0]["period_ns"]
+
+    failed = 0
+    total = 0.0
+    with concurrent.futures.ThreadPoolExecutor(max_workers=options.jobs) as pool:
+        jobs = [pool.submit(simulate, binary, root, folder, plusargs, period, options.timeout) for plusargs in runs]
+        for job in jobs:
+            name, result, seconds, figures, errors = job.result()
+            total += seconds
+            failed += result != "PASS"
+            print(f"{name:32s} {result:10s} {seconds:6.1f} s  {'; '.join(figures)}")
+            for line in errors:
+                print(f"    {line}")
+    print(f"{len(runs) - failed} of {len(runs)} runs pass, {total:.1f} s of simulation in all")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
