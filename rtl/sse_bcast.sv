@@ -15,13 +15,10 @@ module sse_bcast
   input  logic [TILES-1:0][63:0]                  xchg_out_data,
   input  logic [TILES-1:0]                        xchg_out_valid,
   output logic [TILES-1:0][63:0]                  xchg_in_left,
-  output logic [TILES-1:0]                        xchg_in_left_valid,
-  output logic [TILES-1:0][63:0]                  xchg_in_right,
-  output logic [TILES-1:0]                        xchg_in_right_valid
+  output logic [TILES-1:0][63:0]                  xchg_in_right
 );
 
   logic [TILES-1:0][63:0] xchg_data;
-  logic [TILES-1:0]       xchg_valid;
 
   // Lane registers, one copy for each half of the block, so that no lane
   // net spans its whole width: lane_word feeds tiles 0, 1, 6 and 7 on the
@@ -85,32 +82,20 @@ module sse_bcast
     end
 
     assign xchg_data[tile] = data;
-
-    always_ff @(posedge clk) begin
-      if (reset) begin
-        xchg_valid[tile] <= 1'b0;
-      end else begin
-        xchg_valid[tile] <= xchg_out_valid[tile];
-      end
-    end
   end
 
   // neighbours: left is tile t-1, right is tile t+1
   for (genvar tile = 0; tile < TILES; tile++) begin : g_route
     if (tile == 0) begin : g_first
       assign xchg_in_left[tile] = '0;
-      assign xchg_in_left_valid[tile] = 1'b0;
     end else begin : g_left
       assign xchg_in_left[tile] = xchg_data[tile-1];
-      assign xchg_in_left_valid[tile] = xchg_valid[tile-1];
     end
 
     if (tile == TILES - 1) begin : g_last
       assign xchg_in_right[tile] = '0;
-      assign xchg_in_right_valid[tile] = 1'b0;
     end else begin : g_right
       assign xchg_in_right[tile] = xchg_data[tile+1];
-      assign xchg_in_right_valid[tile] = xchg_valid[tile+1];
     end
   end
 

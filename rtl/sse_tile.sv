@@ -10,7 +10,6 @@ module sse_tile
   input  logic                                ctl_frame,
   input  logic [1:0]                          ctl_mode,
   input  logic                                ctl_snap_valid,
-  input  logic [4:0]                          ctl_snap_cell,
   input  logic [1:0]                          ctl_snap_slot,
   input  logic [15:0]                         ctl_command,
   input  logic [63:0]                         snap_data,
@@ -31,9 +30,7 @@ module sse_tile
   output logic [63:0]                         xchg_out_data,
   output logic                                xchg_out_valid,
   input  logic [63:0]                         xchg_in_left,
-  input  logic                                xchg_in_left_valid,
   input  logic [63:0]                         xchg_in_right,
-  input  logic                                xchg_in_right_valid,
 
   input  logic                                scan_en,
   input  logic                                test_mode,

@@ -76,7 +76,6 @@ module sse_top
   logic ctl_frame;
   logic [1:0] ctl_mode;
   logic ctl_snap_valid;
-  logic [4:0] ctl_snap_cell;
   logic [1:0] ctl_snap_slot;
   logic [15:0] ctl_command;
   logic [TILES-1:0][63:0] snap_data;
@@ -96,9 +95,7 @@ module sse_top
   logic [TILES-1:0][63:0] xchg_out_data;
   logic [TILES-1:0] xchg_out_valid;
   logic [TILES-1:0][63:0] xchg_in_left;
-  logic [TILES-1:0] xchg_in_left_valid;
   logic [TILES-1:0][63:0] xchg_in_right;
-  logic [TILES-1:0] xchg_in_right_valid;
 
   logic park_clock_enable;
   logic park_command_valid;
@@ -285,7 +282,6 @@ module sse_top
     .ctl_frame(ctl_frame),
     .ctl_mode(ctl_mode),
     .ctl_snap_valid(ctl_snap_valid),
-    .ctl_snap_cell(ctl_snap_cell),
     .ctl_snap_slot(ctl_snap_slot),
     .ctl_command(ctl_command),
     .snap_data(snap_data),
@@ -328,9 +324,7 @@ module sse_top
     .xchg_out_data(xchg_out_data),
     .xchg_out_valid(xchg_out_valid),
     .xchg_in_left(xchg_in_left),
-    .xchg_in_left_valid(xchg_in_left_valid),
-    .xchg_in_right(xchg_in_right),
-    .xchg_in_right_valid(xchg_in_right_valid)
+    .xchg_in_right(xchg_in_right)
   );
 
   // factor park, one controller and macro per tile
@@ -474,7 +468,6 @@ module sse_top
     .ctl_frame(ctl_frame),
     .ctl_mode(ctl_mode),
     .ctl_snap_valid(ctl_snap_valid),
-    .ctl_snap_cell(ctl_snap_cell),
     .ctl_snap_slot(ctl_snap_slot),
     .ctl_command(ctl_command),
     .snap_data(snap_data[0]),
@@ -492,9 +485,7 @@ module sse_top
     .xchg_out_data(xchg_out_data[0]),
     .xchg_out_valid(xchg_out_valid[0]),
     .xchg_in_left(xchg_in_left[0]),
-    .xchg_in_left_valid(xchg_in_left_valid[0]),
     .xchg_in_right(xchg_in_right[0]),
-    .xchg_in_right_valid(xchg_in_right_valid[0]),
     .scan_en(scan_en),
     .test_mode(test_mode),
     .scan_in(scan_in[0 * TILE_SCAN_CHAINS +: TILE_SCAN_CHAINS]),
@@ -508,7 +499,6 @@ module sse_top
     .ctl_frame(ctl_frame),
     .ctl_mode(ctl_mode),
     .ctl_snap_valid(ctl_snap_valid),
-    .ctl_snap_cell(ctl_snap_cell),
     .ctl_snap_slot(ctl_snap_slot),
     .ctl_command(ctl_command),
     .snap_data(snap_data[1]),
@@ -526,9 +516,7 @@ module sse_top
     .xchg_out_data(xchg_out_data[1]),
     .xchg_out_valid(xchg_out_valid[1]),
     .xchg_in_left(xchg_in_left[1]),
-    .xchg_in_left_valid(xchg_in_left_valid[1]),
     .xchg_in_right(xchg_in_right[1]),
-    .xchg_in_right_valid(xchg_in_right_valid[1]),
     .scan_en(scan_en),
     .test_mode(test_mode),
     .scan_in(scan_in[1 * TILE_SCAN_CHAINS +: TILE_SCAN_CHAINS]),
@@ -542,7 +530,6 @@ module sse_top
     .ctl_frame(ctl_frame),
     .ctl_mode(ctl_mode),
     .ctl_snap_valid(ctl_snap_valid),
-    .ctl_snap_cell(ctl_snap_cell),
     .ctl_snap_slot(ctl_snap_slot),
     .ctl_command(ctl_command),
     .snap_data(snap_data[2]),
@@ -560,9 +547,7 @@ module sse_top
     .xchg_out_data(xchg_out_data[2]),
     .xchg_out_valid(xchg_out_valid[2]),
     .xchg_in_left(xchg_in_left[2]),
-    .xchg_in_left_valid(xchg_in_left_valid[2]),
     .xchg_in_right(xchg_in_right[2]),
-    .xchg_in_right_valid(xchg_in_right_valid[2]),
     .scan_en(scan_en),
     .test_mode(test_mode),
     .scan_in(scan_in[2 * TILE_SCAN_CHAINS +: TILE_SCAN_CHAINS]),
@@ -576,7 +561,6 @@ module sse_top
     .ctl_frame(ctl_frame),
     .ctl_mode(ctl_mode),
     .ctl_snap_valid(ctl_snap_valid),
-    .ctl_snap_cell(ctl_snap_cell),
     .ctl_snap_slot(ctl_snap_slot),
     .ctl_command(ctl_command),
     .snap_data(snap_data[3]),
@@ -594,9 +578,7 @@ module sse_top
     .xchg_out_data(xchg_out_data[3]),
     .xchg_out_valid(xchg_out_valid[3]),
     .xchg_in_left(xchg_in_left[3]),
-    .xchg_in_left_valid(xchg_in_left_valid[3]),
     .xchg_in_right(xchg_in_right[3]),
-    .xchg_in_right_valid(xchg_in_right_valid[3]),
     .scan_en(scan_en),
     .test_mode(test_mode),
     .scan_in(scan_in[3 * TILE_SCAN_CHAINS +: TILE_SCAN_CHAINS]),
@@ -610,7 +592,6 @@ module sse_top
     .ctl_frame(ctl_frame),
     .ctl_mode(ctl_mode),
     .ctl_snap_valid(ctl_snap_valid),
-    .ctl_snap_cell(ctl_snap_cell),
     .ctl_snap_slot(ctl_snap_slot),
     .ctl_command(ctl_command),
     .snap_data(snap_data[4]),
@@ -628,9 +609,7 @@ module sse_top
     .xchg_out_data(xchg_out_data[4]),
     .xchg_out_valid(xchg_out_valid[4]),
     .xchg_in_left(xchg_in_left[4]),
-    .xchg_in_left_valid(xchg_in_left_valid[4]),
     .xchg_in_right(xchg_in_right[4]),
-    .xchg_in_right_valid(xchg_in_right_valid[4]),
     .scan_en(scan_en),
     .test_mode(test_mode),
     .scan_in(scan_in[4 * TILE_SCAN_CHAINS +: TILE_SCAN_CHAINS]),
@@ -644,7 +623,6 @@ module sse_top
     .ctl_frame(ctl_frame),
     .ctl_mode(ctl_mode),
     .ctl_snap_valid(ctl_snap_valid),
-    .ctl_snap_cell(ctl_snap_cell),
     .ctl_snap_slot(ctl_snap_slot),
     .ctl_command(ctl_command),
     .snap_data(snap_data[5]),
@@ -662,9 +640,7 @@ module sse_top
     .xchg_out_data(xchg_out_data[5]),
     .xchg_out_valid(xchg_out_valid[5]),
     .xchg_in_left(xchg_in_left[5]),
-    .xchg_in_left_valid(xchg_in_left_valid[5]),
     .xchg_in_right(xchg_in_right[5]),
-    .xchg_in_right_valid(xchg_in_right_valid[5]),
     .scan_en(scan_en),
     .test_mode(test_mode),
     .scan_in(scan_in[5 * TILE_SCAN_CHAINS +: TILE_SCAN_CHAINS]),
@@ -678,7 +654,6 @@ module sse_top
     .ctl_frame(ctl_frame),
     .ctl_mode(ctl_mode),
     .ctl_snap_valid(ctl_snap_valid),
-    .ctl_snap_cell(ctl_snap_cell),
     .ctl_snap_slot(ctl_snap_slot),
     .ctl_command(ctl_command),
     .snap_data(snap_data[6]),
@@ -696,9 +671,7 @@ module sse_top
     .xchg_out_data(xchg_out_data[6]),
     .xchg_out_valid(xchg_out_valid[6]),
     .xchg_in_left(xchg_in_left[6]),
-    .xchg_in_left_valid(xchg_in_left_valid[6]),
     .xchg_in_right(xchg_in_right[6]),
-    .xchg_in_right_valid(xchg_in_right_valid[6]),
     .scan_en(scan_en),
     .test_mode(test_mode),
     .scan_in(scan_in[6 * TILE_SCAN_CHAINS +: TILE_SCAN_CHAINS]),
@@ -712,7 +685,6 @@ module sse_top
     .ctl_frame(ctl_frame),
     .ctl_mode(ctl_mode),
     .ctl_snap_valid(ctl_snap_valid),
-    .ctl_snap_cell(ctl_snap_cell),
     .ctl_snap_slot(ctl_snap_slot),
     .ctl_command(ctl_command),
     .snap_data(snap_data[7]),
@@ -730,9 +702,7 @@ module sse_top
     .xchg_out_data(xchg_out_data[7]),
     .xchg_out_valid(xchg_out_valid[7]),
     .xchg_in_left(xchg_in_left[7]),
-    .xchg_in_left_valid(xchg_in_left_valid[7]),
     .xchg_in_right(xchg_in_right[7]),
-    .xchg_in_right_valid(xchg_in_right_valid[7]),
     .scan_en(scan_en),
     .test_mode(test_mode),
     .scan_in(scan_in[7 * TILE_SCAN_CHAINS +: TILE_SCAN_CHAINS]),

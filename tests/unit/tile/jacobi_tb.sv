@@ -43,9 +43,7 @@ module jacobi_tb;
   logic [TILES-1:0][63:0]                   xchg_out_data;
   logic [TILES-1:0]                         xchg_out_valid;
   logic [TILES-1:0][63:0]                   xchg_in_left;
-  logic [TILES-1:0]                         xchg_in_left_valid;
   logic [TILES-1:0][63:0]                   xchg_in_right;
-  logic [TILES-1:0]                         xchg_in_right_valid;
   logic [1:0]                               park_wr_en [TILES];
   logic [1:0][PARK_ADDR_W-1:0]              park_wr_addr [TILES];
   logic [63:0]                              park_wr_data [TILES];
@@ -63,7 +61,6 @@ module jacobi_tb;
       .ctl_frame(1'b0),
       .ctl_mode(ctl_mode),
       .ctl_snap_valid(1'b0),
-      .ctl_snap_cell('0),
       .ctl_snap_slot('0),
       .ctl_command(ctl_command),
       .snap_data('0),
@@ -81,9 +78,7 @@ module jacobi_tb;
       .xchg_out_data(xchg_out_data[tile]),
       .xchg_out_valid(xchg_out_valid[tile]),
       .xchg_in_left(xchg_in_left[tile]),
-      .xchg_in_left_valid(xchg_in_left_valid[tile]),
       .xchg_in_right(xchg_in_right[tile]),
-      .xchg_in_right_valid(xchg_in_right_valid[tile]),
       .scan_en(1'b0),
       .test_mode(1'b0),
       .scan_in('0),
@@ -102,9 +97,7 @@ module jacobi_tb;
     .xchg_out_data(xchg_out_data),
     .xchg_out_valid(xchg_out_valid),
     .xchg_in_left(xchg_in_left),
-    .xchg_in_left_valid(xchg_in_left_valid),
-    .xchg_in_right(xchg_in_right),
-    .xchg_in_right_valid(xchg_in_right_valid)
+    .xchg_in_right(xchg_in_right)
   );
 
   // lane sharing and unknown control outputs

@@ -40,7 +40,6 @@ module tile_tb;
   logic                                 ctl_frame;
   logic [1:0]                           ctl_mode;
   logic                                 ctl_snap_valid;
-  logic [4:0]                           ctl_snap_cell;
   logic [1:0]                           ctl_snap_slot;
   logic [15:0]                          ctl_command;
   logic [63:0]                          snap_data;
@@ -74,7 +73,6 @@ module tile_tb;
     .ctl_frame(ctl_frame),
     .ctl_mode(ctl_mode),
     .ctl_snap_valid(ctl_snap_valid),
-    .ctl_snap_cell(ctl_snap_cell),
     .ctl_snap_slot(ctl_snap_slot),
     .ctl_command(ctl_command),
     .snap_data(snap_data),
@@ -92,9 +90,7 @@ module tile_tb;
     .xchg_out_data(xchg_out_data),
     .xchg_out_valid(xchg_out_valid),
     .xchg_in_left('0),
-    .xchg_in_left_valid(1'b0),
     .xchg_in_right('0),
-    .xchg_in_right_valid(1'b0),
     .scan_en(1'b0),
     .test_mode(1'b0),
     .scan_in('0),
@@ -119,9 +115,7 @@ module tile_tb;
     .xchg_out_data('0),
     .xchg_out_valid('0),
     .xchg_in_left(),
-    .xchg_in_left_valid(),
-    .xchg_in_right(),
-    .xchg_in_right_valid()
+    .xchg_in_right()
   );
 
   int errors = 0;
@@ -340,7 +334,6 @@ module tile_tb;
     int frame;
     ctl_frame = 1'b0;
     ctl_snap_valid = 1'b0;
-    ctl_snap_cell = 5'($urandom);
     ctl_snap_slot = 2'($urandom);
     snap_data = {$urandom, $urandom};
     if (cycle >= first_frame && (cycle - first_frame) % FR == 0) begin
@@ -348,7 +341,6 @@ module tile_tb;
       ctl_frame = 1'b1;
       if (frame_valid(frame)) begin
         ctl_snap_valid = 1'b1;
-        ctl_snap_cell = 5'(frame_cell(frame));
         ctl_snap_slot = 2'(slot_of(frame_cell(frame)));
         snap_data = {frame_table[frame][32 * (CHANNELS - 1 - tile) +: 32],
                      frame_table[frame][32 * tile +: 32]};
