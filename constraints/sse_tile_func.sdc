@@ -1,0 +1,2 @@
+set sdc_mode func
+source constraints/sse_tile.sdc

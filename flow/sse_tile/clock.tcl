@@ -1,0 +1,25 @@
+source flow/lib/platform.tcl
+source flow/$block/setup.tcl
+
+read_timing $macro_libs
+open_stage 3_place
+read_constraints layout
+set_wire_values
+
+# the tile keeps 300 ps of the 650 ps insertion limit
+set_cts_config -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L} -root_buf BUFx12f_ASAP7_75t_L
+clock_tree_synthesis -max_skew 30 -sink_clustering_enable
+set_propagated_clock [all_clocks]
+
+# port budgets now count from the tree's mean arrival
+set ::clock_tree_built 1
+read_constraints layout
+estimate_parasitics -placement
+repair_timing -setup_margin 10 -hold_margin 5
+detailed_placement
+check_placement
+
+save_stage 4_cts
+report_clock_skew > $build/4_cts.skew
+report_clock_latency > $build/4_cts.latency
+report_stage 4_cts

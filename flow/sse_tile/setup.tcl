@@ -1,0 +1,34 @@
+set top_module sse_tile
+set macro_lefs {}
+set macro_libs {slow {} fast {}}
+
+# outline, from the synthesized area; its shape makes the block 1.6:1, four tiles wide and two tiles and
+# the spine high
+set utilization 0.68
+# placement, the clock tree and repair add about 12% to the synthesized area
+set layout_growth 1.12
+set block_ratio 1.6
+set spine_height 130.0
+set core_margin 1.08
+
+# layers
+set signal_layers M2-M6
+set clock_layers M4-M6
+set pin_layers {M3 M5}
+
+# interfaces along the spine edge
+set pin_groups {
+  snap {snap_data*}
+  control {ctl_* tile_id*}
+  broadcast_in {bcast_in_*}
+  broadcast_out {bcast_out_*}
+  park {park_*}
+  exchange {xchg_*}
+  scan {scan_* test_mode}
+}
+
+# scan: one chain per scan port; synchronizer stages stay out of the chains
+set scan_exclude {*first_stage* *second_stage*}
+
+# placement
+set place_density 0.72

@@ -1,0 +1,30 @@
+source flow/lib/platform.tcl
+source flow/$block/setup.tcl
+
+read_timing $macro_libs
+open_stage 5_route
+set ::clock_tree_built 1
+read_constraints layout
+set_propagated_clock [all_clocks]
+set_wire_values
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+report_stage 5_route_extracted
+
+# timing round on the routed top, with the router redoing only the nets that changed
+remove_fillers
+global_route -start_incremental
+estimate_parasitics -global_routing
+# hold first, then setup again: one combined pass left setup misses behind the hold buffers
+repair_timing -hold -hold_margin 3
+repair_timing -setup -setup_margin 0
+detailed_placement
+global_route -end_incremental
+detailed_route -output_drc $build/eco_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -droute_time_limit 1800
+filler_placement $fillers
+global_connect
+
+save_stage 6_final
+write_def $build/final.def
+write_verilog $build/final.v
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+report_stage 6_final

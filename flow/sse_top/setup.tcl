@@ -1,0 +1,31 @@
+set top_module sse_top
+set tile_build build/sse_tile
+set sram_masters {fakeram7_256x256 fakeram_256x64 fakeram7_128x64}
+set macro_lefs [lmap master $sram_masters {file join $platform lef $master.lef}]
+lappend macro_lefs $tile_build/sse_tile.lef
+set macro_libs [dict create \
+  slow [concat [lmap master $sram_masters {file join $platform lib NLDM $master.lib}] $tile_build/sse_tile_slow.lib] \
+  fast [concat [lmap master $sram_masters {file join $platform lib NLDM $master.lib}] $tile_build/sse_tile_fast.lib]]
+
+# outline: two rows of four tiles around the spine
+set tile_gap 4.0
+set spine_height 130.0
+set core_margin 2.16
+set site_width 0.054
+set row_height 0.270
+
+# spine macros: a bank is two 256x256 macros facing a shared pin channel; the macros stand in stacks at
+# macro_channel from one tile row, and the band left beside each stack holds the spine's logic and wires
+set bank_channel 8.0
+set macro_gap 6.0
+set macro_channel 8.0
+
+# layers
+set signal_layers M2-M7
+set clock_layers M4-M7
+
+# scan: every tile chain passes through the spine, the other chains hold spine flops alone
+set scan_exclude {*first_stage* *second_stage*}
+
+# placement
+set place_density 0.65

@@ -1,0 +1,30 @@
+include = "signoff/sse_tile.limits.toml"
+design = "designs/sse_tile.json"
+
+[files]
+synth = "build/sse_tile/synth.v"
+def = "build/sse_tile/final.def"
+gds = "build/sse_tile/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/sse_tile_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/sse_tile_shift.sdc"]
+
+# every tile port is a flop at the pin with at most one spine register between tiles, so the spine and its
+# channel take 70% of the period on each side
+[[timing.port]]
+name = "*"
+input_pct = [0.0, 70.0]
+output_pct = [0.0, 70.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flops are swapped to scan flops after the floorplan and stitched after a first placement"
