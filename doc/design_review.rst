@@ -1,0 +1,223 @@
+Kiskadee-SSE design review
+==========================
+
+The plan was reviewed against the requirements before design work started, and
+again later for the cases in the second table. Each entry is a case that was
+worked through the plan and failed there, the change that the plan took, and the
+testbench run (``+test=NAME``) or flow run that shows the case handled. A run
+marked planned is not in place yet. The last table lists where the built design
+departs from the plan.
+
+Review of the plan
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - A snapshot spends more than 500 cycles in the rows. With one slot for a
+       whole cell, a stream has up to six cells in flight, the four slots run
+       out at the second cell switch, and the QR drops to 20 to 27 cycles a
+       snapshot. Cells c and c+15 could also be live together.
+     - high
+     - Slots are switched row by row as each cell's wavefront passes. Parks and
+       loads follow the wavefront, and a park word pairs entries that pass a
+       row close together.
+     - ``workload``: steady-state ``qr_cycles_per_snapshot`` at most one frame
+       over a four-bank dwell, and every cell's factor, parked and reloaded,
+       bit exact against the model
+   * - 2
+     - In the first bank of a dwell, cell c+15 started from zeros without
+       reading its park words, and its later park overwrote cell c's half of
+       the word that the two cells have in common. This happened in every
+       tile in every dwell.
+     - high
+     - Every load reads its words, a zero start included. A park of a common
+       word is a read, modify and write that no other access to the word can
+       split.
+     - ``workload``: all 30 cells read out, cells 0 to 14 included
+   * - 3
+     - With synchronous resets only, a beat offered in the cycle after
+       ``rst_n`` falls was taken and lost, a ``ring_update`` up to 20 ns after
+       ``ring_rst_n`` fell changed the configuration, and closed root clock
+       gates kept the tiles from seeing the reset.
+     - high
+     - Reset synchronizers assert asynchronously, the handshake outputs are
+       gated by their outputs, and the core reset is stretched with every
+       clock-gate enable forced on.
+     - ``reset_core``, ``reset_ring``. Four-state reset simulation with no
+       unknown control output (planned)
+   * - 4
+     - After a core reset alone nothing started the configuration handshake, so
+       the core ran on defaults. Status sampled on ``ring_clk`` from counters on
+       ``clk`` could be read back torn.
+     - medium
+     - The core fetches the shadow when its reset ends and holds
+       ``snap_in_ready`` low until the word is applied. Status crosses as one
+       held word under a handshake.
+     - ``reset_core`` with a non-default configuration. ``ring``: status read
+       back while the counters run
+   * - 5
+     - The ring field counted pulses while a dwell ends on a bank of 8 pulses.
+       A value of 12 split a bank between two dwells, and 0 started a Jacobi on
+       factors never written.
+     - medium
+     - The field counts banks. A value of 0 is taken as 1 and sets the
+       ``bad_field`` status bit.
+     - ``ring``: banks per dwell 0 and 1
+   * - 6
+     - The 40-cycle stagger of the streams builds up from idle, so a rate taken
+       over two banks from the first snapshot came out at 5.13 to 5.19 cycles a
+       snapshot.
+     - medium
+     - The rate is taken in steady state, between the last beats of banks 2
+       and 3 of a dwell, where the QR holds the input back. Start-up and drain
+       are reported as separate figures.
+     - ``workload``: ``qr_cycles_per_snapshot``, ``qr_startup_cycles``,
+       ``qr_drain_cycles``
+   * - 7
+     - At about 240 mW (2.3 W/mm2) and 100 um between the bumps of one rail,
+       the top alone drops about 3.8% with one source point a bump, against
+       the 1.8% first allowed for it.
+     - high
+     - The full-load limit of 2.4% is split 0.4% to the tile and 2.0% to the
+       top. The top's mesh puts straps under every bump's whole footprint,
+       sized from an early drop run with estimated currents.
+     - Early drop run of the tile (0.55% at a guessed 25% activity, before
+       its M6 straps were doubled). Early drop run of the top and sign-off
+       drop at both levels (planned)
+   * - 8
+     - Two vectoring micro-rotations in series in one cycle take about 650 to
+       850 ps in RVT at SS, more than the period less uncertainty and derate.
+       One a cycle would make the factor loop longer than the 15-cycle revisit.
+     - medium
+     - In vectoring the second micro-rotation is computed for both directions
+       and selected by the first sign. The engines use LVT cells, with SLVT
+       held under 32% by synthesis. The factor loop is 11 cycles, inside the
+       three-stream revisit at every engine count.
+     - Tile flow through routing: setup at SS with scan flops, clock gates,
+       derate and uncertainty, and the SLVT share
+   * - 9
+     - With all four buffer macros at the west end of the spine, factor column
+       0 could not stand under tile 0, and columns 0 and 1 crowded the centre.
+     - medium
+     - The spine runs input, factor column 0, bank A, factor column 1, centre,
+       factor column 2, bank B, factor column 3, vector store and output.
+     - Floorplan check of the placed tile and top: column spans, macro
+       orientation and channel widths. Layout picture (planned)
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 10
+     - A single target of equal amplitude on all 16 channels leaves row 0 of R
+       with entries near 20,000 and nothing to saturate in the QR. The Jacobi
+       pass then gathers sqrt(16) x 20,000 = 80,000 into one diagonal entry,
+       which a 16-bit entry cannot hold, so the largest singular value and its
+       vectors come out wrong. A bit-true model that saturates the same way
+       still agrees.
+     - high
+     - When a cell is loaded for a solve, its factor is scaled by a power of
+       two so that its Frobenius norm fits an entry. The exponent goes with the
+       cell and is undone in the 32-bit singular values.
+     - ``jacobi``: Jacobi of a cell with a target of 30,000 on all channels
+       against the model
+   * - 11
+     - A core reset in the middle of a line, or an early or missing
+       ``snap_in_last``, left the input counters out of step with the source.
+       Either every later snapshot mixed two cells, or a short line left
+       unwritten slots whose old contents went into the factors.
+     - high
+     - A line is committed only when ``snap_in_last`` falls on its 120th beat.
+       Any other line is dropped, through the next ``snap_in_last`` if its
+       120th beat has none. The sticky framing bit is set, and the next line
+       refills the same 30 slots from cell 0.
+     - ``framing`` with short and long lines, ``reset_core`` with a source
+       that is not reset
+   * - 12
+     - Stream 2 reads a bank until about cycle 1,265, so a source sending one
+       snapshot every 5 cycles waited for the whole bank's release at every
+       bank and averaged about 5.14 cycles a snapshot. A source running at one
+       snapshot every 4 cycles hid this.
+     - medium
+     - The input refills a slot as soon as the scheduler has read it, without
+       waiting for the bank to be released. Reads win the macro, and the write
+       waits one cycle.
+     - ``paced``: one snapshot offered every frame,
+       ``qr_paced_cycles_per_snapshot`` at most one frame
+   * - 13
+     - Status was loaded for the ring only at the acknowledge of a
+       configuration transfer, so a ``ring_update`` returned the status of the
+       previous update, and a saturated dwell could read back as clean.
+     - medium
+     - Core status is copied to a ring-side register continuously under a
+       separate handshake. ``ring_update`` captures that register, whose age is at
+       most 12 ``ring_clk`` cycles.
+     - ``ring`` and ``framing``: status read back after the event. The ring's
+       unit testbench measures the age over 200 random updates (88 ns at most
+       against 120 ns)
+   * - 14
+     - With the next dwell already buffered during a long Jacobi pass, it was
+       unclear whether a new configuration applied to that dwell or the one
+       after, and with a single active register the solve mask of the dwell
+       being solved could change.
+     - medium
+     - A dwell starts at its first accepted beat. Its configuration is latched
+       there and stays with it until its last packet, apart from the copy of
+       any other dwell.
+     - ``ring``: updates during a dwell take effect at the next dwell
+
+Departures from the plan
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - No.
+     - Case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - 15
+     - At four engines a tile synthesized to 117,027 cells, more than sign-off
+       takes in one level, so the design is built with two engines. The frame
+       is then 9 cycles, and the QR sustains one snapshot every 9 cycles
+       against the required 5.
+     - high
+     - None at this size. The engine count is a package constant, and all
+       units take the frame from it. The 5.0 goal is listed as missed.
+     - ``workload`` and ``paced`` at the frame of the built engine count
+   * - 16
+     - A direction word reaches the first rotation stage 5 cycles after the
+       vectoring engine's source register, one more than the architecture's
+       limit of 4, because the tile keeps a capture register after its input
+       register for the timing of its word-select path.
+     - low
+     - None. The row period and internal offset do not change at any engine
+       count, so throughput and latency are unaffected. The case stays open.
+     - Tile unit testbench at two to five engines, ``workload``
+   * - 17
+     - With a spine of about 100 um and its macros centred in it, the top
+       failed global routing: 4,932 nets cross the spine's narrowest cut,
+       which offered 4,450 tracks.
+     - medium
+     - The spine is 130 um tall, each spine macro stands 8 um from one tile
+       row, and the tile's pins are spread over its whole edge. The tile's
+       shape follows, so the block stays 1.63:1.
+     - Top flow through global routing
