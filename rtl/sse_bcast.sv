@@ -27,8 +27,6 @@ module sse_bcast
   for (genvar lane = 0; lane < BCAST_LANES; lane++) begin : g_lane
     logic               source_valid;
     logic [BCAST_W-1:0] source_word;
-    logic [BCAST_W-1:0] copy_word [2];
-    logic               copy_valid [2];
 
     assign source_valid = tile_valid[2*lane] | tile_valid[2*lane+1];
 
@@ -37,7 +35,9 @@ module sse_bcast
     assign source_word = tile_valid[2*lane] ? tile_word[2*lane] : tile_word[2*lane+1];
 
     for (genvar half = 0; half < 2; half++) begin : g_half
-      logic lane_clock;
+      logic               lane_clock;
+      logic [BCAST_W-1:0] copy_word;
+      logic               copy_valid;
 
       sse_clock_gate u_gate (
         .clk(clk),
@@ -47,22 +47,22 @@ module sse_bcast
       );
 
       always_ff @(posedge lane_clock) begin
-        copy_word[half] <= source_word;
+        copy_word <= source_word;
       end
 
       always_ff @(posedge clk) begin
         if (reset) begin
-          copy_valid[half] <= 1'b0;
+          copy_valid <= 1'b0;
         end else begin
-          copy_valid[half] <= source_valid;
+          copy_valid <= source_valid;
         end
       end
     end
 
-    assign lane_word[lane] = copy_word[0];
-    assign lane_valid[lane] = copy_valid[0];
-    assign lane_word_east[lane] = copy_word[1];
-    assign lane_valid_east[lane] = copy_valid[1];
+    assign lane_word[lane] = g_half[0].copy_word;
+    assign lane_valid[lane] = g_half[0].copy_valid;
+    assign lane_word_east[lane] = g_half[1].copy_word;
+    assign lane_valid_east[lane] = g_half[1].copy_valid;
   end
 
   // column exchange
