@@ -6,7 +6,6 @@ SHELL := /bin/bash
 TILE := build/sse_tile
 TOP := build/sse_top
 STAMPS := build/stamps
-PLATFORM_LIB := $(PLATFORM_DIR)/lib/NLDM
 PLATFORM_LEF := $(PLATFORM_DIR)/lef
 
 # rtl files as the design descriptions list them
@@ -19,7 +18,7 @@ TOP_RTL := $(call design_files,design.json)
 stamp = $(shell mkdir -p $(STAMPS) && sha256sum $(sort $(2)) /dev/null | sha256sum > $(STAMPS)/$(1).new && \
   if cmp -s $(STAMPS)/$(1).new $(STAMPS)/$(1); then rm $(STAMPS)/$(1).new; else mv $(STAMPS)/$(1).new $(STAMPS)/$(1); fi)$(STAMPS)/$(1)
 
-FLOW_LIB := $(wildcard flow/lib/*.tcl)
+FLOW_LIB := flow/lib/platform.tcl flow/lib/scan.tcl
 SRAMS := fakeram7_256x256 fakeram_256x64 fakeram7_128x64
 
 .PHONY: synth-tile floorplan-tile place-tile cts-tile route-tile final-tile views-tile early-tile
@@ -35,7 +34,7 @@ $(TILE)/synth.v: $(call stamp,tile_synth,$(TILE_RTL) tools/synth.tcl tools/tools
 
 # tile layout
 floorplan-tile: $(TILE)/2_floorplan.odb
-$(TILE)/2_floorplan.odb: $(TILE)/synth.v $(call stamp,tile_floorplan,$(FLOW_LIB) $(wildcard flow/sse_tile/*.tcl) constraints/sse_tile.sdc)
+$(TILE)/2_floorplan.odb: $(TILE)/synth.v $(call stamp,tile_floorplan,$(FLOW_LIB) flow/sse_tile/setup.tcl flow/sse_tile/floorplan.tcl flow/sse_tile/power.tcl constraints/sse_tile.sdc)
 	$(call layout,sse_tile,flow/sse_tile/floorplan.tcl,$(TILE)/floorplan.log)
 
 place-tile: $(TILE)/3_place.odb
@@ -72,7 +71,7 @@ $(TOP)/synth.v: $(call stamp,top_synth,$(TOP_RTL) tools/synth.tcl tools/tools.mk
 # top layout
 floorplan-top: $(TOP)/2_floorplan.odb
 $(TOP)/2_floorplan.odb: $(TOP)/synth.v $(TILE)/sse_tile.lef $(TILE)/sse_tile_slow.lib $(TILE)/sse_tile_typical.lib $(TILE)/sse_tile_fast.lib \
-    $(TILE)/scan_chains.txt $(call stamp,top_floorplan,$(FLOW_LIB) $(wildcard flow/sse_top/*.tcl) constraints/sse_top.sdc)
+    $(TILE)/scan_chains.txt $(call stamp,top_floorplan,$(FLOW_LIB) flow/sse_top/setup.tcl flow/sse_top/floorplan.tcl flow/sse_top/power.tcl constraints/sse_top.sdc)
 	$(call layout,sse_top,flow/sse_top/floorplan.tcl,$(TOP)/floorplan.log)
 
 place-top: $(TOP)/3_place.odb

@@ -20,3 +20,20 @@ p2-place,sse_top,08:40,3_place,-339.0,-18221,-4.8,,,191375,116484,top_first_layo
 p2-cts,sse_top,08:40,4_cts,-186.4,-14456,1.6,,,191847,119878,top_first_layout.rst
 p2-route,sse_top,08:40,detailed route stopped at iteration 10,,,,global route passed,754,,,top_first_layout.rst
 t7-final,sse_tile,09:10,6_final,-0.5,-0.5,4.5,none reported,0,19139,163189,tile_first_layout.rst
+p3-route,sse_top,09:15,detailed route stopped at iteration 8,,,,global route passed,757,,,top_first_layout.rst
+t8-synth,sse_tile,09:40,synthesis,-52,,,,,11729,83633,tile_first_synthesis.rst
+t8-place,sse_tile,09:40,3_place,-46.1,-217,1.5,,,13319,91792,tile_first_layout.rst
+t8-cts,sse_tile,09:40,4_cts,10.0,0,1.1,,,13823,96033,tile_first_layout.rst
+t8-route,sse_tile,09:40,5_route,3.2,0,-1.9,none reported,0,19338,166582,tile_first_layout.rst
+t8-final,sse_tile,09:40,6_final,1.5,0,-0.3,none reported,0,19338,167098,tile_first_layout.rst
+p4-place,sse_top,09:40,3_place,-209.5,-9597,-5.0,,,191342,104219,top_first_layout.rst
+p4-cts,sse_top,09:40,4_cts,-183.0,-21280,2.6,,,191790,108064,top_first_layout.rst
+p5-place,sse_top,09:55,3_place,-290.9,-12716,-4.8,,,191389,104563,top_first_layout.rst
+p5-cts,sse_top,09:55,4_cts,-168.6,-18497,3.2,,,191954,109509,top_first_layout.rst
+p5-route,sse_top,09:55,5_route,-98.4,-98.4,1.8,none reported,0,234989,326101,top_first_layout.rst
+p5-final,sse_top,09:55,6_final,-63.2,-70.8,6.9,none reported,0,234989,327162,top_first_layout.rst
+t9-final,sse_tile,09:40,6_final (extracted for timing),-3.0,-5.1,-4.4,none reported,0,19338,167098,tile_first_layout.rst
+t8-signoff,sse_tile,09:40,sign-off slack and clocks (clocks pass),-10.3,-19.5,-2.9,,,,,tile_first_layout.rst
+p6-route,sse_top,09:55,5_route,-182.4,-6581,2.9,none reported,0,234989,328665,top_first_layout.rst
+p6-final,sse_top,09:55,6_final (extracted for timing),-132.3,-5963,6.7,none reported,0,234989,329192,top_first_layout.rst
+p6-signoff,sse_top,09:55,sign-off slack on p6-final,-143.1,-3733,5.9,,,,,top_first_layout.rst

@@ -41,7 +41,31 @@ Shorts   16  7   0   16  0   25  0   460  0   13
 
 That column is factor column 2, whose two macros then stood one against each tile row, beside bank B
 against the north row. Over that x-range M2 and M4 were blocked over all but 30 um of the spine, and the
-spine's east-west wires crowded onto M6. The factor columns of the west half now stack both macros
-against the north row, across the spine from bank A, and those of the east half against the south row,
-across from bank B, so that at every x one side of the spine keeps M2 and M4 free. Detailed routing also
-stops after 30 minutes now, with its markers in the report, to keep CI in bounds.
+spine's east-west wires crowded onto M6. A third floorplan stacked the factor columns against the row
+opposite their bank. Its markers, 757 after eight iterations, lay in the same column (x 426.5 to
+447.9 um): there the east-west wires had to change from the north side of the spine to the south side
+inside the 6 um gap between factor column 2 and bank B. Now every macro of the west half stands against
+the south row and every macro of the east half against the north row, so that the wires change sides
+only in the open centre of the spine. Detailed routing also stops after 30 minutes now, with its markers
+in the report, to keep CI in bounds.
+
+With that arrangement the second floorplan's one remaining fault showed: 3 markers where the two vector
+store macros abutted, a wire squeezed between their pins, which also stopped the extraction of the post-
+route round. Stacked macros now keep four rows apart. The next run routed in 116 s with no markers and
+went through the post-route round:
+
+=====================  ========  ========  =========  ==============
+Stage                  WNS (ps)  TNS (ps)  Hold (ps)  Router markers
+=====================  ========  ========  =========  ==============
+placement              -290.9    -12,716   -4.8
+clock tree and repair  -168.6    -18,497   3.2
+routing                -98.4     -98.4     1.8        0
+final                  -63.2     -70.8     6.9        0
+=====================  ========  ========  =========  ==============
+
+The figures are the flow's own. Those after routing rest on the router's estimates, since the extraction
+was not yet handed to the timer (``-for_timing`` is now given). Three endpoints fail: the clock gate
+``u_input_gate``, whose enable comes straight from the port ``snap_in_valid`` with its 285 ps budget
+(-63.2 ps), ``u_snap_in.beat_last`` from the same port (-1.0 ps), and ``scan_out[7]``, which the end of a
+tile chain drives across the south tile row (-6.6 ps). The clock tree of the top reaches the spine's
+flops at 331 to 513 ps. Sign-off's timing has not been run on this layout.

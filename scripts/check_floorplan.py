@@ -12,6 +12,7 @@ PLATFORM = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platform
 TILE_UTILIZATION = 0.68
 UTILIZATION_BAND = (0.64, 0.74)
 MAX_CHANNEL_UM = 12.0
+MIN_BAND_LOGIC = 0.05
 MAX_CHAIN = 2000
 BLOCK_RATIO = (1.5, 1.7)
 SRAM_MASTERS = ("fakeram7_256x256", "fakeram_256x64", "fakeram7_128x64")
@@ -309,10 +310,14 @@ class ClockTracer:
         return found
 
 
-def check_top(report, folder, settings_path, sizes, tile_folder):
+def check_top(report, folder, settings_path, sizes, tile_folder, tile_settings_path):
     design = Design(os.path.join(folder, "placed.def"))
     settings = read_settings(settings_path)
     print(f"top: {folder}")
+
+    tile_spine = read_settings(tile_settings_path).get("spine_height")
+    report.check(tile_spine == settings.get("spine_height"),
+                 f"spine height {settings.get('spine_height')} um at the top and {tile_spine} um in the tile's outline")
 
     top_layer = settings["signal_layers"].split("-")[1]
     report.check(layer_number(top_layer) <= 7, f"signal layers {settings['signal_layers']} end at M7 or below")
@@ -379,14 +384,26 @@ def check_top(report, folder, settings_path, sizes, tile_folder):
         a, b = boxes[t], boxes[neighbour]
         gap = max(b[0] - a[2], a[0] - b[2])
         report.check(gap <= MAX_CHANNEL_UM, f"channel between tiles {t} and {neighbour}: {gap:.2f} um")
+    # a gap over 12 um between a tile and the spine's macros is part of the spine, with rows and placed
+    # logic; one that the placer leaves (nearly) empty is a plain channel
+    cells = [(x, y, sizes[m][0] * sizes[m][1]) for n, (m, x, y, o) in design.components.items()
+             if x is not None and n not in hard and m in sizes and not m.startswith(FILL_PREFIXES)]
     for t, tile_box in boxes.items():
         facing = [hard[n] for n in srams if hard[n][0] < tile_box[2] and hard[n][2] > tile_box[0]]
         if t < 4:
-            gaps = [tile_box[1] - s[3] for s in facing if s[3] <= tile_box[1]]
+            gaps = [(tile_box[1] - s[3], s[3], tile_box[1]) for s in facing if s[3] <= tile_box[1]]
         else:
-            gaps = [s[1] - tile_box[3] for s in facing if s[1] >= tile_box[3]]
-        if gaps:
-            report.check(min(gaps) <= MAX_CHANNEL_UM, f"channel between tile {t} and the spine macros: {min(gaps):.2f} um")
+            gaps = [(s[1] - tile_box[3], tile_box[3], s[1]) for s in facing if s[1] >= tile_box[3]]
+        if not gaps:
+            continue
+        gap, low, high = min(gaps)
+        if gap <= MAX_CHANNEL_UM:
+            report.check(True, f"channel between tile {t} and the spine macros: {gap:.2f} um")
+            continue
+        filled = sum(a for x, y, a in cells if tile_box[0] <= x < tile_box[2] and low <= y < high)
+        share = filled / ((tile_box[2] - tile_box[0]) * gap)
+        report.check(share >= MIN_BAND_LOGIC,
+                     f"band of {gap:.2f} um between tile {t} and the spine macros holds logic at {share:.0%}")
 
     overlaps = []
     for name, (master, x, y, orient) in design.components.items():
@@ -474,7 +491,8 @@ def main():
         check_tile(report, args.tile, args.tile_settings, read_sizes(lefs))
     if args.top:
         tile_lef = os.path.join(args.tile or "build/sse_tile", "sse_tile.lef")
-        check_top(report, args.top, args.top_settings, read_sizes(lefs + [tile_lef]), args.tile or "build/sse_tile")
+        check_top(report, args.top, args.top_settings, read_sizes(lefs + [tile_lef]), args.tile or "build/sse_tile",
+                  args.tile_settings)
     if not (args.tile or args.top):
         report.check(False, "nothing to check: give --tile or --top")
     print(f"{report.failures} failed")

@@ -166,3 +166,23 @@ proc release {term} {
     drop_tie $net
   }
 }
+
+# the flop of the list nearest to a port, and the list without it
+proc take_nearest {flops port} {
+  set box [$port getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set best -1
+  set best_distance 0
+  set index 0
+  foreach flop $flops {
+    lassign [$flop getLocation] fx fy
+    set distance [expr {abs($fx - $x) + abs($fy - $y)}]
+    if {$best < 0 || $distance < $best_distance} {
+      set best $index
+      set best_distance $distance
+    }
+    incr index
+  }
+  list [lindex $flops $best] [lreplace $flops $best $best]
+}

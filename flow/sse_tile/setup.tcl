@@ -3,7 +3,7 @@ set macro_lefs {}
 set macro_libs {slow {} fast {}}
 
 # outline, from the synthesized area; its shape makes the block 1.6:1, four tiles wide and two tiles and
-# the spine high
+# the spine high, so spine_height must match the top's
 set utilization 0.68
 # placement, the clock tree and repair add about 12% to the synthesized area
 set layout_growth 1.12

@@ -6,7 +6,7 @@ open_stage 3_place
 read_constraints layout
 set_wire_values
 
-# the top keeps 350 ps of the 650 ps insertion limit, root gates included
+# of the 650 ps insertion limit the plan gives the top 350 ps up to the tiles' clock pins, root gates included
 set_cts_config -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L} -root_buf BUFx12f_ASAP7_75t_L
 clock_tree_synthesis -max_skew 30 -sink_clustering_enable
 set_propagated_clock [all_clocks]

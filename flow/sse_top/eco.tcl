@@ -7,7 +7,7 @@ set ::clock_tree_built 1
 read_constraints layout
 set_propagated_clock [all_clocks]
 set_wire_values
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 report_stage 5_route_extracted
 
 # timing round on the routed top, with the router redoing only the nets that changed
@@ -26,5 +26,5 @@ global_connect
 save_stage 6_final
 write_def $build/final.def
 write_verilog $build/final.v
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 report_stage 6_final

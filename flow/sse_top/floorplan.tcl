@@ -77,8 +77,9 @@ foreach inst [instances_of sse_tile] {
 lassign [master_size fakeram7_256x256] bank_width bank_height
 lassign [master_size fakeram_256x64] park_width park_height
 lassign [master_size fakeram7_128x64] vector_width vector_height
-set park_pitch [expr {$row_height * ceil($park_height / $row_height)}]
-set vector_pitch [expr {$row_height * ceil($vector_height / $row_height)}]
+# stacked macros keep four rows apart: abutting vector store macros left a wire squeezed between their pins
+set park_pitch [expr {$row_height * (ceil($park_height / $row_height) + 4)}]
+set vector_pitch [expr {$row_height * (ceil($vector_height / $row_height) + 4)}]
 set centre [expr {$core_width / 2}]
 set south_y [expr {$tile_height + $macro_channel}]
 set north_top [expr {$tile_height + $spine_height - $macro_channel}]

@@ -50,6 +50,14 @@ set ring_chains [expr {max(1, ([llength $ring_flops] + 1999) / 2000)}]
 set tile_chains [expr {[llength $tiles] * $tile_scan_chains}]
 set spine_chains [expr {$scan_chains - $tile_chains - $ring_chains}]
 set core_chains [expr {$tile_chains + $spine_chains}]
+
+# every core chain ends on the spine flop nearest its scan output, so that no chain drives the long wire
+# across the south tile row to its port from a tile or from the middle of the spine
+set last_flops {}
+for {set chain 0} {$chain < $core_chains} {incr chain} {
+  lassign [take_nearest $core_flops [$db_block findBTerm "scan_out\[$chain\]"]] flop core_flops
+  lappend last_flops $flop
+}
 set target [expr {([llength $core_flops] + $tile_chains * $tile_length + $core_chains - 1) / $core_chains}]
 set in_tile_chain [expr {max(0, $target - $tile_length)}]
 
@@ -62,12 +70,14 @@ foreach tile $tiles {
     incr next [llength $flops]
     set tile_out [$tile findITerm "scan_out\[$port\]"]
     release $tile_out
+    lappend flops [lindex $last_flops $index]
     stitch_chain $tile_out $flops [$db_block findBTerm "scan_out\[$index\]"]
     lappend lengths "chain$index" [expr {[llength $flops] + $tile_length}]
     incr index
   }
 }
 foreach flops [split_even [lrange $core_flops $next end] $spine_chains] {
+  lappend flops [lindex $last_flops $index]
   port_net "scan_in\[$index\]"
   stitch_chain [$db_block findBTerm "scan_in\[$index\]"] $flops [$db_block findBTerm "scan_out\[$index\]"]
   lappend lengths "chain$index" [llength $flops]

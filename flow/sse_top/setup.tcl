@@ -8,6 +8,7 @@ set macro_libs [dict create \
   fast [concat [lmap master $sram_masters {file join $platform lib NLDM $master.lib}] $tile_build/sse_tile_fast.lib]]
 
 # outline: two rows of four tiles around the spine
+# the tile derives its outline from the same spine height, so the two values must match
 set tile_gap 4.0
 set spine_height 130.0
 set core_margin 2.16
