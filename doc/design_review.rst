@@ -217,7 +217,8 @@ Departures from the plan
        failed global routing: 4,932 nets cross the spine's narrowest cut,
        which offered 4,450 tracks.
      - medium
-     - The spine is 130 um tall, each spine macro stands 8 um from one tile
-       row, and the tile's pins are spread over its whole edge. The tile's
-       shape follows, so the block stays 1.63:1.
-     - Top flow through global routing
+     - The spine is 130 um tall, all macros of the west half stand 8 um from
+       the south row and those of the east half 8 um from the north row, and
+       the tile's pins are spread over its whole edge. The tile's shape
+       follows, so the block stays 1.63:1.
+     - Top flow through detailed routing, no router markers

@@ -2,7 +2,7 @@ Kiskadee-SSE integration notes
 ==============================
 
 The coprocessor carries four instances of ``sse_top``, one for each 16-channel
-subarray. Each instance is a hard macro of about 635 x 390 um with its snapshot
+subarray. Each instance is a hard macro of about 637 x 391 um with its snapshot
 input on the west edge, facing the channelizer, and its results on the east
 edge, toward the spectrum search. The ports and their behaviour are specified in
 the `Interface <interface.rst>`__ document.

@@ -48,19 +48,19 @@ its place in the fold from its ``tile_id`` input.
    * - SRAMs
      - 4 of 256x256, 8 of 256x64, 2 of 128x64
    * - Outline
-     - 634.7 x 389.6 um, tiles of 154.6 x 127.7 um
+     - 637.1 x 391.2 um, tiles of 155.2 x 128.5 um
 
-The design is built with two engines a tile. The plan called for four, which
-give a 5-cycle frame, but the first synthesis at four engines gave a tile of
-117,027 cells and 17,670 registers (15,574 um2 of cells, about 182 x 136 um at
-68% utilization). That is 1.7 times the planned tile and more than sign-off
-takes in one level (about 110,000 cells). An engine that takes one operation a
-cycle needs 96 micro-rotation adders of 22 bits and six compensation adders, and
-the four engines were 80% of the tile. At two engines the frame is ceil(17 / 2)
-= 9 cycles, and the QR sustains one snapshot every 9 cycles, 157 million
-snapshots a second, against the required one every 5 cycles. All units take the
-frame from ``sse_timing_pkg``, so the engine count can be raised again without
-other changes.
+The design is built with two engines a tile. Four were intended, which give a
+5-cycle frame, but the first synthesis at four engines gave a tile of 117,027
+cells and 17,670 registers (15,574 um2 of cells, about 182 x 136 um at 68%
+utilization). That is 1.7 times the tile's cell budget of 70,000 and more than
+sign-off takes in one level (about 110,000 cells). An engine that takes one
+operation a cycle needs 96 micro-rotation adders of 22 bits and six compensation
+adders, and the four engines were 80% of the tile. At two engines the frame is
+ceil(17 / 2) = 9 cycles, and the QR sustains one snapshot every 9 cycles, 157
+million snapshots a second, against the required one every 5 cycles. All units
+take the frame from ``sse_timing_pkg``, so the engine count can be raised again
+without other changes.
 
 The ports, the ring word and the handshake rules are specified in the `Interface
 <interface.rst>`__ document. The bit-true arithmetic of the engines is specified
@@ -669,42 +669,45 @@ on the east side, facing the spine logic beside them. The vector store's two
 macros stand at the east end, facing west. All macros are placed R0 or MY, so
 that their M4 pins face the logic they serve.
 
-Every spine macro stands 8 um from one tile row. Bank A, the park macros of the
-south tiles and one vector store macro stand against the south row, and bank B,
-the park macros of the north tiles and the other vector store macro against the
-north row. The rest of the spine's height beside each macro is one band of logic
-and horizontal routing, and each park macro is next to the tile it serves. The
-macros block M1 to M4, and the spine's east-west buses run on M6 over them and
-on all horizontal layers in the bands.
+Every spine macro stands 8 um from one tile row. All macros of the west half
+(bank A and factor columns 0 and 1) stand against the south row, and all macros
+of the east half (bank B, factor columns 2 and 3 and the vector store) against
+the north row. A factor column and the vector store stack their two macros four
+cell rows apart, because abutting macros left a wire squeezed between their
+pins. The rest of the spine's height is one band of logic and horizontal
+routing, on the north side in the west half and on the south side in the east
+half, so the spine's east-west wires keep M2 and M4 on one side in each half and
+change sides only in the open centre. The macros block M1 to M4, and the wires
+also run on M6 over them.
 
 Tile size
 ~~~~~~~~~
 
-The tile at two engines synthesizes to 82,118 cells, 14,355 of them registers,
-with 11,613 um2 of cell area. The scan swap adds 0.27 x 0.27 um for each flop
+The tile at two engines synthesizes to 83,633 cells, 14,355 of them registers,
+with 11,729 um2 of cell area. The scan swap adds 0.27 x 0.27 um for each flop
 (an SDFH is 0.27 um wider than the DFFHQN of the same drive), 1,046 um2 in all.
-With 2% for taps and at 68% utilization, the tile core needs (11,613 + 1,046) x
-1.02 / 0.68 = 18,990 um2.
+With 2% for taps and at 68% utilization, the tile core needs (11,729 + 1,046) x
+1.02 / 0.68 = 19,160 um2.
 
 The tile's shape is chosen so that the block comes out 1.6:1. With w and h the
 tile core's width and height, four tiles side by side and two tiles with the 130
-um spine between them give 4w = 1.6 (2h + 130). With w h = 18,990 um2 and the
-sides rounded up to whole sites and rows, the tile core is 152.4 x 125.6 um
-(19,139 um2), and with its 1.08 um margin the tile is 154.6 x 127.7 um. After
+um spine between them give 4w = 1.6 (2h + 130). With w h = 19,160 um2 and the
+sides rounded up to whole sites and rows, the tile core is 153.0 x 126.4 um
+(19,338 um2), and with its 1.08 um margin the tile is 155.2 x 128.5 um. After
 the scan swap the cells fill 66% of the core, and 69% after timing repair. The
-pins are on the 154.6 um edge that faces the spine.
+pins are on the 155.2 um edge that faces the spine.
 
 The tile has 670 signal pins and its clock pin, all on that edge. The pin placer
 puts them on M3 and M5 at least two tracks apart (0.072 um and 0.096 um), which
-gives about 2,100 and 1,600 sites on the 152.4 um core edge. The pins take about
+gives about 2,100 and 1,600 sites on the 153.0 um core edge. The pins take about
 18% of the sites. They are spread over the whole edge in groups by interface
 (snapshot, control, broadcast in, broadcast out, park, exchange and scan), so
 that each group lands near the spine logic it connects to and the wires into the
 spine do not crowd one place.
 
-The plan's first estimate, with about 35,000 cells a tile, was a tile of 99 x 74
-um and a block of about 410 x 255 um. At four engines the tile would have been
-about 182 x 136 um.
+The first estimate, with about 35,000 cells a tile, was a tile of 99 x 74 um and
+a block of about 410 x 255 um. At four engines the tile would have been about
+182 x 136 um.
 
 Block outline
 ~~~~~~~~~~~~~
@@ -714,8 +717,13 @@ between its groups and to the tiles. A first spine of 100 um, with the macros
 centred in it, failed global routing: 4,932 nets cross the spine's narrowest
 cut, which offered 4,450 tracks, and the south tile row's pin edge near factor
 column 2 was 354% over capacity. The spine is therefore 130 um tall, which gives
-that cut about 5,800 tracks, and leaves a band of 38 um beside every bank and 30
-um between the two macros of a factor column.
+that cut about 5,800 tracks and leaves a band of about 37 um beside the macros.
+The bands have cell rows and hold spine logic (8 to 38% of their area is placed
+cells) as well as the east-west wiring, so they are part of the spine and not
+plain channels. When the macros of a half stood on both sides of the spine, the
+router stopped at about 755 markers in the 6 um gap between factor column 2 and
+bank B, where the wires had to change sides. With all macros of a half on one
+side the top routes without markers.
 
 .. list-table:: Outline
    :header-rows: 1
@@ -724,25 +732,26 @@ um between the two macros of a factor column.
    * - Dimension
      - Derivation
    * - Core width
-     - 4 tiles of 154.6 um and 3 gaps of 4 um: 630.4 um
+     - 4 tiles of 155.2 um and 3 gaps of 4 um: 632.8 um
    * - Core height
-     - 2 tiles of 127.7 um and the 130 um spine: 385.3 um
+     - 2 tiles of 128.5 um and the 130 um spine: 386.9 um
    * - Outline
-     - core and a 2.16 um margin on each side: 634.7 x 389.6 um, 1.63:1
+     - core and a 2.16 um margin on each side: 637.1 x 391.2 um, 1.63:1
    * - Area
-     - 0.247 mm2
+     - 0.249 mm2
 
 All plain channels are within the 12 um limit: 4 um between tiles, 8 um between
 a spine macro and its tile row, 8 um in the middle of each bank, 6 um between a
-bank and a factor column, and 2.16 um at the block edge. Along the spine's 630
-um, the macros take 4 x 33.25 + 5 x 16.72 = 217 um. That leaves about 95 um west
-of column 0 for the snapshot input, about 195 um between columns 1 and 2 for the
-scheduler, the broadcast lanes, the ring and the clock entry, and about 80 um
-between column 3 and the vector store for the V rotation engine and the result
-output. The SRAMs take 17,512 um2 of the spine's 81,950 um2.
+bank and a factor column, four rows (1.08 um) between stacked macros, and 2.16
+um at the block edge. Along the spine's 633 um, the macros take 4 x 33.25 + 5 x
+16.72 = 217 um. That leaves about 97 um west of column 0 for the snapshot input,
+about 198 um between columns 1 and 2 for the scheduler, the broadcast lanes, the
+ring and the clock entry, and about 80 um between column 3 and the vector store
+for the V rotation engine and the result output. The SRAMs take 17,512 um2 of
+the spine's 82,260 um2.
 
-The top has 131 signal pins on the west edge (385 um), 67 on the east edge and
-170 on the south edge (630 um), far below the edges' capacity.
+The top has 131 signal pins on the west edge (387 um), 67 on the east edge and
+170 on the south edge (633 um), far below the edges' capacity.
 
 Power and IR drop
 -----------------
@@ -772,10 +781,10 @@ the whole block, so the bumps of one rail are 100 um apart. The static drop is
 limited to 3% of the supply per rail at 1.25 times full-load power. Drop scales
 with current, so the limit at full load is 3% / 1.25 = 2.4%. The drops of the
 two levels add, and the limit is split as 0.4% in the tile and 2.0% in the top,
-both at full load. The plan's first estimate, about 240 mW at four engines on
-0.105 mm2 (2.3 W/mm2), gave about 3.8% in the top with one source point a bump,
-so the top carries straps under the whole footprint of each bump. At two engines
-the block covers 0.247 mm2, so its power density is lower.
+both at full load. The first estimate, about 240 mW at four engines on 0.105 mm2
+(2.3 W/mm2), gave about 3.8% in the top with one source point a bump, so the top
+carries straps under the whole footprint of each bump. At two engines the block
+covers 0.249 mm2, so its power density is lower.
 
 .. list-table:: Power grid
    :header-rows: 1
@@ -829,8 +838,8 @@ engines toggle each cycle, and the vias from the M5 and M6 straps down to the
 rails compete with the tile's routing on those layers. An early static drop run
 of the tile, fed at its M6 pins at 25% activity on every net, gave 71.5 mW and
 3.46 mV (0.55% of 0.63 V), above the tile's 0.4% share, so the tile's M6 straps
-were set to the 2.7 um pitch of its M5 straps, which brings the same estimate
-to 0.48% on VDD and 0.46% on VSS. That activity is a guess, and the figure is an
+were set to the 2.7 um pitch of its M5 straps, which brings the same estimate to
+0.48% on VDD and 0.46% on VSS. That activity is a guess, and the figure is an
 estimate until the full-load workload is used.
 
 Test
