@@ -8,4 +8,5 @@ foreach lef $::env(PICTURE_LEFS) {
 }
 read_def $::env(PICTURE_DEF)
 
-save_image -resolution $::env(PICTURE_RESOLUTION) $::env(PICTURE_FILE)
+# cells and macros only, so the grid does not hide the floorplan
+save_image -resolution $::env(PICTURE_RESOLUTION) -display_option {Nets/* false} $::env(PICTURE_FILE)
