@@ -23,7 +23,7 @@ SRAMS := fakeram7_256x256 fakeram_256x64 fakeram7_128x64
 
 .PHONY: synth-tile floorplan-tile place-tile cts-tile route-tile final-tile views-tile early-tile
 .PHONY: synth-top floorplan-top place-top cts-top route-top final-top early-top
-.PHONY: equiv-tile equiv-top picture-tile picture-top check-floorplan bench model ci clean
+.PHONY: equiv-tile equiv-top picture-tile picture-top check-floorplan bench unit model ci clean
 
 # tile synthesis
 synth-tile: $(TILE)/synth.v
@@ -121,6 +121,13 @@ bench:
 	signoff run signoff/sse_tile.toml --only lock,design,bench
 	signoff run signoff/sse_top.toml --only lock,design,bench
 
+# unit benches of the engine, tile, scheduler, vector store and periphery
+unit: engine-unit
+	$(MAKE) -C tests/unit/tile qr jacobi
+	$(MAKE) -C tests/unit/sched
+	$(MAKE) -C tests/unit/vstore
+	tests/unit/periph/run.sh
+
 model:
 	python3 -m model.accuracy
 
@@ -129,3 +136,5 @@ ci:
 
 clean:
 	rm -rf $(TILE) $(TOP) $(STAMPS)
+
+include tests/unit/engine/engine.mk
