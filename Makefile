@@ -18,7 +18,7 @@ TOP_RTL := $(call design_files,design.json)
 stamp = $(shell mkdir -p $(STAMPS) && sha256sum $(sort $(2)) /dev/null | sha256sum > $(STAMPS)/$(1).new && \
   if cmp -s $(STAMPS)/$(1).new $(STAMPS)/$(1); then rm $(STAMPS)/$(1).new; else mv $(STAMPS)/$(1).new $(STAMPS)/$(1); fi)$(STAMPS)/$(1)
 
-FLOW_LIB := flow/lib/platform.tcl flow/lib/scan.tcl
+FLOW_LIB := flow/lib/platform.tcl flow/lib/scan.tcl flow/lib/pins.tcl
 SRAMS := fakeram7_256x256 fakeram_256x64 fakeram7_128x64
 
 .PHONY: synth-tile floorplan-tile place-tile cts-tile route-tile final-tile views-tile early-tile

@@ -45,7 +45,9 @@ set core [at_mean_arrival clk]
 set boundary_delay [expr {ceil(0.7 * $core_period)}]
 set boundary_inputs [all_inputs -no_clocks]
 set_input_delay {*}$core -max $boundary_delay $boundary_inputs
-set_input_delay {*}$core -min 0 $boundary_inputs
+# the fastest path into the tile still leaves a spine port flop, 23 ps at FF for SDFHx1 in SLVT, so hold is
+# judged from 20 ps on
+set_input_delay {*}$core -min 20 $boundary_inputs
 set_output_delay {*}$core -max $boundary_delay [all_outputs]
 set_output_delay {*}$core -min 0 [all_outputs]
 

@@ -15,11 +15,21 @@ name = "shift"
 sdc = ["constraints/sse_tile_shift.sdc"]
 
 # every tile port is a flop at the pin with at most one spine register between tiles, so the spine and its
-# channel take 70% of the period on each side
+# channel take 70% of the period on each side; the fastest path in still leaves a spine port flop (23 ps
+# at FF), so hold counts from 20 ps
 [[timing.port]]
 name = "*"
-input_pct = [0.0, 70.0]
-output_pct = [0.0, 70.0]
+modes = ["func"]
+input_ns = [0.020, 0.497]
+output_ns = [0.0, 0.497]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.020, 7.0]
+output_ns = [0.0, 7.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 

@@ -10,21 +10,29 @@ set_wire_values
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 report_stage 5_route_extracted
 
-# timing round on the routed tile, with the router redoing only the nets that changed
-remove_fillers
-global_route -start_incremental
-estimate_parasitics -global_routing
-# hold first, then setup again: one combined pass left setup misses behind the hold buffers
-repair_timing -hold -hold_margin 3
-repair_timing -setup -setup_margin 0
-detailed_placement
-global_route -end_incremental
-detailed_route -output_drc $build/eco_drc.rpt -bottom_routing_layer M2 -top_routing_layer M6 -droute_time_limit 1800
-filler_placement $fillers
-global_connect
+# timing round on the routed tile, with the router redoing only the nets that changed; it runs only on a
+# miss, since a round on a clean route moves cells and wires for nothing and lost 25 ps on the tile
+set routed_setup [sta::worst_slack -max]
+set routed_hold [sta::worst_slack -min]
+if {$routed_setup < 0 || $routed_hold < 0} {
+  remove_fillers
+  global_route -start_incremental
+  estimate_parasitics -global_routing
+  # hold first, then setup again: one combined pass left setup misses behind the hold buffers
+  repair_timing -hold -hold_margin 3
+  repair_timing -setup -setup_margin 0
+  detailed_placement
+  global_route -end_incremental
+  detailed_route -output_drc $build/eco_drc.rpt -bottom_routing_layer M2 -top_routing_layer M6 -droute_time_limit 1800
+  filler_placement $fillers
+  global_connect
+} else {
+  file delete -force $build/eco_drc.rpt
+}
 
 save_stage 6_final
 write_def $build/final.def
 write_verilog $build/final.v
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/final.spef
 report_stage 6_final

@@ -1,11 +1,19 @@
 source flow/lib/platform.tcl
 source flow/lib/scan.tcl
+source flow/lib/pins.tcl
 source flow/$block/setup.tcl
 
 read_timing $macro_libs
 open_stage 2_floorplan
 read_constraints layout
 set_wire_values
+
+# port flops stay in a band along the spine edge, so that each port path is a short wire into its flop
+set core [[ord::get_db_block] getCoreArea]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set core_top [expr {double([$core yMax]) / $dbu}]
+keep_in_band port_band [port_flops $port_flop_skip] [expr {double([$core xMin]) / $dbu}] \
+  [expr {$core_top - $port_band_depth}] [expr {double([$core xMax]) / $dbu}] $core_top
 
 # a first placement gives the flops their places for stitching
 global_placement -skip_io -density $place_density

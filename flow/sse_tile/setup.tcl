@@ -32,3 +32,6 @@ set scan_exclude {*first_stage* *second_stage*}
 
 # placement
 set place_density 0.72
+# port flops within this depth of the spine edge; static inputs need none
+set port_band_depth 8.0
+set port_flop_skip {clk tile_id* scan_en test_mode}
