@@ -6,7 +6,8 @@ module sse_reset_ctl #(
   input  logic rst_n,
   input  logic ring_clk,
   input  logic ring_rst_n,
-  output logic core_port_enable,
+  output logic snap_port_enable,
+  output logic res_port_enable,
   output logic core_reset,
   output logic core_gate_force,
   output logic ring_port_enable
@@ -24,7 +25,20 @@ module sse_reset_ctl #(
     .sync_reset_n(core_sync_n)
   );
 
-  assign core_port_enable = core_sync_n;
+  // The handshake outputs are masked by synchronizers of their own, placed
+  // beside the west and east ports, since one output would have to cross
+  // the die to both edges within the port budgets.
+  sse_reset_sync u_snap_port_sync (
+    .clk(clk),
+    .async_reset_n(rst_n),
+    .sync_reset_n(snap_port_enable)
+  );
+
+  sse_reset_sync u_res_port_sync (
+    .clk(clk),
+    .async_reset_n(rst_n),
+    .sync_reset_n(res_port_enable)
+  );
 
   always_ff @(posedge clk) begin
     if (!core_sync_n) begin

@@ -271,8 +271,10 @@ module sse_sched
     end
   end
 
+  // The tiles run through the whole cell search, which costs a few cycles a
+  // cell but keeps the solve mask's lookup out of the enables' path.
   assign tiles_needed = (state == QR && (tile_quiet != '0 || park_quiet != '0 || rows_busy || next_bank_full))
-                      || state == DRAIN || state == SOLVE || start || solve_start;
+                      || state == DRAIN || state == SEEK || state == SOLVE || start;
   assign parks_needed = (state == QR && (park_quiet != '0 || rows_busy)) || (state != IDLE && state != QR)
                       || start;
 

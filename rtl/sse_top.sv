@@ -25,7 +25,8 @@ module sse_top
 
   logic test_enable;
 
-  logic core_port_enable;
+  logic snap_port_enable;
+  logic res_port_enable;
   logic core_reset;
   logic core_gate_force;
   logic ring_port_enable;
@@ -50,6 +51,7 @@ module sse_top
   logic dwell_event;
   logic dwell_open;
   logic input_busy;
+  logic snap_offered;
   logic buffer_busy;
   logic write_lo_valid;
   logic write_lo_bank;
@@ -153,7 +155,8 @@ module sse_top
     .rst_n(rst_n),
     .ring_clk(ring_clk),
     .ring_rst_n(ring_rst_n),
-    .core_port_enable(core_port_enable),
+    .snap_port_enable(snap_port_enable),
+    .res_port_enable(res_port_enable),
     .core_reset(core_reset),
     .core_gate_force(core_gate_force),
     .ring_port_enable(ring_port_enable)
@@ -202,11 +205,21 @@ module sse_top
   );
 
   // snapshot input and buffer
-  // the input group wakes for a beat at the port, a read or release from the
-  // scheduler and a new configuration, since each can change snap_in_ready.
+  // The input group runs while it can take a beat, and for a read, a release
+  // or a new configuration, since each can change snap_in_ready. A beat held
+  // at a closed port wakes it through a pin flop, so that no port reaches the
+  // gate's enable.
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      snap_offered <= 1'b0;
+    end else begin
+      snap_offered <= snap_in_valid;
+    end
+  end
+
   sse_clock_gate u_input_gate (
     .clk(clk),
-    .enable(core_gate_force | snap_in_valid | input_busy | buffer_busy | buf_rd_en
+    .enable(core_gate_force | snap_in_ready | snap_offered | input_busy | buffer_busy | buf_rd_en
             | (|buf_release) | config_event),
     .test_enable(test_enable),
     .gated_clock(input_clock)
@@ -215,7 +228,7 @@ module sse_top
   sse_snap_in u_snap_in (
     .clk(input_clock),
     .core_reset(core_reset),
-    .core_port_enable(core_port_enable),
+    .core_port_enable(snap_port_enable),
     .test_enable(test_enable),
     .snap_in_valid(snap_in_valid),
     .snap_in_data(snap_in_data),
@@ -424,7 +437,7 @@ module sse_top
   sse_res_out u_res_out (
     .clk(output_clock),
     .core_reset(core_reset),
-    .core_port_enable(core_port_enable),
+    .core_port_enable(res_port_enable),
     .busy(output_busy),
     .res_word_valid(res_word_valid),
     .res_word_data(res_word_data),

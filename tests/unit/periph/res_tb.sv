@@ -5,6 +5,7 @@ module res_tb;
   logic clk = 1'b0;
   logic rst_n = 1'b0;
   logic core_port_enable;
+  logic snap_port_enable;
   logic core_reset;
   logic core_gate_force;
   logic ring_port_enable;
@@ -36,7 +37,8 @@ module res_tb;
     .rst_n(rst_n),
     .ring_clk(clk),
     .ring_rst_n(rst_n),
-    .core_port_enable(core_port_enable),
+    .snap_port_enable(snap_port_enable),
+    .res_port_enable(core_port_enable),
     .core_reset(core_reset),
     .core_gate_force(core_gate_force),
     .ring_port_enable(ring_port_enable)

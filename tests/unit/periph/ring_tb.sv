@@ -22,6 +22,7 @@ module ring_tb;
   logic saturation_event = 1'b0;
 
   logic core_port_enable;
+  logic snap_port_enable;
   logic core_reset;
   logic core_gate_force;
   logic ring_port_enable;
@@ -61,7 +62,8 @@ module ring_tb;
     .rst_n(rst_n),
     .ring_clk(ring_clk),
     .ring_rst_n(ring_rst_n),
-    .core_port_enable(core_port_enable),
+    .snap_port_enable(snap_port_enable),
+    .res_port_enable(core_port_enable),
     .core_reset(core_reset),
     .core_gate_force(core_gate_force),
     .ring_port_enable(ring_port_enable)
@@ -349,7 +351,7 @@ module ring_tb;
     #100;
     rst_n = 1'b0;
     #1;
-    check(core_port_enable == 1'b0, "core port enable drops at once");
+    check(core_port_enable == 1'b0 && snap_port_enable == 1'b0, "port enables drop at once");
     @(posedge clk);
     line_event <= 1'b0;
     repeat (5) @(posedge clk);

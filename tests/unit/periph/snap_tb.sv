@@ -17,6 +17,8 @@ module snap_tb;
   logic clk = 1'b0;
   logic rst_n = 1'b0;
   logic core_port_enable;
+  logic res_port_enable;
+  logic snap_offered;
   logic core_reset;
   logic core_gate_force;
   logic ring_port_enable;
@@ -65,16 +67,25 @@ module snap_tb;
     .rst_n(rst_n),
     .ring_clk(clk),
     .ring_rst_n(rst_n),
-    .core_port_enable(core_port_enable),
+    .snap_port_enable(core_port_enable),
+    .res_port_enable(res_port_enable),
     .core_reset(core_reset),
     .core_gate_force(core_gate_force),
     .ring_port_enable(ring_port_enable)
   );
 
   // the input group's root gate, enabled as in the top level
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      snap_offered <= 1'b0;
+    end else begin
+      snap_offered <= snap_in_valid;
+    end
+  end
+
   sse_clock_gate u_gate (
     .clk(clk),
-    .enable(core_gate_force | snap_in_valid | input_busy | buffer_busy | buf_rd_en
+    .enable(core_gate_force | snap_in_ready | snap_offered | input_busy | buffer_busy | buf_rd_en
             | (|buf_release) | config_event),
     .test_enable(1'b0),
     .gated_clock(input_clock)
