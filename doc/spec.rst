@@ -576,9 +576,12 @@ identity. The core fetches the shadow again when its reset ends and keeps
 ``snap_in_ready`` low until the configuration is applied. After a ring reset the
 core keeps the configuration it applied last.
 
-``snap_in_ready`` and ``res_out_valid`` are gated by the core's synchronizer
-output, so they are low from the moment ``rst_n`` asserts, and no beat or result
-word is transferred while the core is in reset. ``ring_out`` is gated by the
+``snap_in_ready`` and ``res_out_valid`` are each gated by a synchronizer of
+their own on ``rst_n``, placed beside the west and the east port, so they are low
+from the moment ``rst_n`` asserts, and no beat or result word is transferred
+while the core is in reset. The three core synchronizers can release one cycle
+apart. That is harmless, because both handshake outputs also need state that
+the core reset clears and sets again only after the configuration is fetched. ``ring_out`` is gated by the
 ring's synchronizer output, and ``ring_en`` and ``ring_update`` are ignored
 while it is active.
 
@@ -589,8 +592,12 @@ The core clock enters at the middle of the south edge, runs north to the centre
 of the spine, and then east and west along it. The root clock gates stand in the
 spine, one next to the clock pin of each tile and one for each spine group: the
 snapshot input and buffer, the factor park, the vector store and the result
-output. A group's gate opens for the events that can change its state, for
-example a beat at the port for the input group. Inside the tiles, engines,
+output. A group's gate opens for the events that can change its state. The input
+group runs while ``snap_in_ready`` is high, so that a beat is taken on a running
+clock, and for a cycle after any cycle with ``snap_in_valid`` high, so that a
+beat held at a closed port still sees ``snap_in_ready`` rise. No port drives a
+gate's enable directly. The tiles' root gates stay open from the start of a
+dwell through its last solve, the search for the next solved cell included. Inside the tiles, engines,
 pipelines and factor slots are gated by valid and by slot, so that at least 95%
 of flops are behind clock gates. No SRAM is enabled while the block is idle.
 
