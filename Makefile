@@ -1,4 +1,5 @@
 include tools/tools.mk
+include tools/sims.mk
 
 SHELL := /bin/bash
 .DELETE_ON_ERROR:
@@ -138,3 +139,9 @@ clean:
 	rm -rf $(TILE) $(TOP) $(STAMPS)
 
 include tests/unit/engine/engine.mk
+
+# scan shift and four-state reset simulations
+include tests/sims.mk
+
+# measurements across both levels
+include flow/measure.mk

@@ -1,0 +1,30 @@
+SIM_BUILD ?= build/sims
+SCAN_NETLISTS ?= build
+SCAN_BROKEN_CHAIN ?= 64
+SCAN_BUILD = $(SIM_BUILD)/scan
+RESET_BUILD = $(SIM_BUILD)/reset_x
+KIT_SEQUENTIAL_CELLS = $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_*.v)
+
+.PHONY: scan-shift scan-shift-bad reset-x reset-x-bad
+
+# scan shift through every chain of the final netlists
+scan_run = python3 tests/scan/run.py --tile $(SCAN_NETLISTS)/sse_tile --top $(SCAN_NETLISTS)/sse_top \
+  --build $(1) --platform $(PLATFORM_DIR) --sim '$(call simulate_netlist,$(1)/files.f,scan_tb,1,$(1)/cells.v)'
+
+scan-shift:
+	$(call scan_run,$(SCAN_BUILD)/shift)
+
+scan-shift-bad:
+	$(call scan_run,$(SCAN_BUILD)/broken) --break-chain $(SCAN_BROKEN_CHAIN)
+
+# four-state reset of the RTL, or of the final netlists in RESET_NETLISTS/sse_tile and RESET_NETLISTS/sse_top
+reset_rtl = --sim '$(call simulate_cells,$(1)/files.f,reset_x_tb,1,$(KIT_SEQUENTIAL_CELLS))'
+reset_netlists = --netlists $(RESET_NETLISTS) --platform $(PLATFORM_DIR) \
+  --sim '$(call simulate_netlist,$(1)/files.f,reset_x_tb,1,$(1)/cells.v)'
+reset_run = python3 tests/reset_x/run.py --build $(1) $(if $(RESET_NETLISTS),$(reset_netlists),$(reset_rtl))
+
+reset-x:
+	$(call reset_run,$(RESET_BUILD)/$(if $(RESET_NETLISTS),netlist_)reset)
+
+reset-x-bad:
+	$(call reset_run,$(RESET_BUILD)/$(if $(RESET_NETLISTS),netlist_)no_core_reset) --no-core-reset
