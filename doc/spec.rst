@@ -551,8 +551,11 @@ asynchronously, so its output asserts at once and releases on the domain's
 clock. The logic behind it resets synchronously from that output. In the core
 the reset is stretched for 16 cycles after the synchronizer releases, which is
 enough to reach all tiles through the spine register and the tile's pin
-register. All clock-gate enables are forced on while the reset is active and for
-8 cycles after it, so the registers behind a root gate also see the reset end.
+register. The enable of every clock gate in front of a register with a reset is
+forced on while the reset is active and for 8 cycles after it, so the registers
+behind a root gate also see the reset end. Five gates in front of data registers
+alone are not forced (the snapshot buffer's output gate and the four quarter
+gates of the beat assembly), because nothing behind them is reset.
 
 .. list-table:: Reset of one domain alone
    :header-rows: 1
@@ -867,12 +870,12 @@ end at top-level ports. The top has 80 chains (``scan_in[79:0]`` and
      - Flops
      - Length
    * - 8t to 8t+7
-     - tile t, through its 8 scan ports, then a spine flop to the top's scan
-       output of the same index
+     - tile t, through its 8 scan ports, then one spine flop beside the top's
+       scan output of the same index
      - about 1,800
    * - 64 to 78
      - the other spine flops on ``clk``
-     - about 1,340
+     - about 1,190
    * - 79
      - the flops on ``ring_clk``
      - 213
