@@ -34,10 +34,10 @@ module sse_sram_256x256 (
     end
   end
 
+  // the macro ignores its write data without we_in, so the register takes it
+  // every cycle and no enable has to reach all 256 bits
   always_ff @(posedge clk) begin
-    if (request & write) begin
-      macro_write_data <= write_data;
-    end
+    macro_write_data <= write_data;
   end
 
   // ce_in stays low between requests, which keeps the macro idle
