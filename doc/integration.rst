@@ -74,8 +74,11 @@ Port budgets and pin sides
      - 30% of the period (213 ps, 3 ns in shift)
      - 80 chains, ``scan_en`` and ``test_mode`` held at 0 in functional mode
 
-Every signal port is a flop next to the pin inside the block, and every port
-delay counts from the mean clock arrival at the block's registers. Inputs are
+Every data input and output is a flop next to the pin inside the block. Two
+handshake paths are not: ``snap_in_ready`` and ``res_out_valid`` are a flop
+masked by the port's reset synchronizer, and ``res_out_ready`` selects the next
+word of the output register directly, as a valid and ready stream requires.
+Every port delay counts from the mean clock arrival at the block's registers. Inputs are
 timed with a BUFx4 driver and outputs with a 4 fF load. The ring is a daisy
 chain, so ``ring_out`` of one instance can drive ``ring_in`` of the next on the
 same ``ring_clk``.
