@@ -7,6 +7,7 @@ module sse_snap_in (
   input  logic [127:0] snap_in_data,
   input  logic snap_in_last,
   output logic snap_in_ready,
+  output logic port_open,
   input  logic config_valid,
   input  logic [29:0] solve_mask,
   input  logic [7:0] banks_per_dwell,
@@ -100,6 +101,7 @@ module sse_snap_in (
 
   // port registers
   assign snap_in_ready = port_ready & core_port_enable;
+  assign port_open = port_ready;
 
   always_ff @(posedge clk) begin
     if (core_reset) begin

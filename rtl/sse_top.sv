@@ -52,6 +52,7 @@ module sse_top
   logic dwell_open;
   logic input_busy;
   logic snap_offered;
+  logic snap_port_open;
   logic buffer_busy;
   logic write_lo_valid;
   logic write_lo_bank;
@@ -205,10 +206,11 @@ module sse_top
   );
 
   // snapshot input and buffer
-  // The input group runs while it can take a beat, and for a read, a release
-  // or a new configuration, since each can change snap_in_ready. A beat held
-  // at a closed port wakes it through a pin flop, so that no port reaches the
-  // gate's enable.
+  // The input group runs while its port is open, and for a read, a release
+  // or a new configuration, since each can change snap_in_ready. The port's
+  // reset mask stays out of the enable, which the reset forces on anyway. A
+  // beat held at a closed port wakes the group through a pin flop, so that no
+  // port reaches the gate's enable.
   always_ff @(posedge clk) begin
     if (core_reset) begin
       snap_offered <= 1'b0;
@@ -219,7 +221,7 @@ module sse_top
 
   sse_clock_gate u_input_gate (
     .clk(clk),
-    .enable(core_gate_force | snap_in_ready | snap_offered | input_busy | buffer_busy | buf_rd_en
+    .enable(core_gate_force | snap_port_open | snap_offered | input_busy | buffer_busy | buf_rd_en
             | (|buf_release) | config_event),
     .test_enable(test_enable),
     .gated_clock(input_clock)
@@ -234,6 +236,7 @@ module sse_top
     .snap_in_data(snap_in_data),
     .snap_in_last(snap_in_last),
     .snap_in_ready(snap_in_ready),
+    .port_open(snap_port_open),
     .config_valid(config_valid),
     .solve_mask(solve_mask),
     .banks_per_dwell(banks_per_dwell),

@@ -19,6 +19,7 @@ module snap_tb;
   logic core_port_enable;
   logic res_port_enable;
   logic snap_offered;
+  logic port_open;
   logic core_reset;
   logic core_gate_force;
   logic ring_port_enable;
@@ -85,7 +86,7 @@ module snap_tb;
 
   sse_clock_gate u_gate (
     .clk(clk),
-    .enable(core_gate_force | snap_in_ready | snap_offered | input_busy | buffer_busy | buf_rd_en
+    .enable(core_gate_force | port_open | snap_offered | input_busy | buffer_busy | buf_rd_en
             | (|buf_release) | config_event),
     .test_enable(1'b0),
     .gated_clock(input_clock)
@@ -100,6 +101,7 @@ module snap_tb;
     .snap_in_data(snap_in_data),
     .snap_in_last(snap_in_last),
     .snap_in_ready(snap_in_ready),
+    .port_open(port_open),
     .config_valid(config_valid),
     .solve_mask(solve_mask),
     .banks_per_dwell(banks_per_dwell),
