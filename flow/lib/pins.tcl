@@ -37,12 +37,14 @@ proc inst_net {inst output} {
   return NULL
 }
 
-# flops that take an input port or drive an output port, through at most one buffer or inverter
-proc port_flops {skip} {
+# flops that take an input port or drive an output port, through at most one buffer or inverter, for the
+# ports that match one of the patterns and none of the exceptions
+proc port_flops {patterns skip} {
   set flops {}
   foreach term [[ord::get_db_block] getBTerms] {
     set net [$term getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [excluded [$term getName] $skip]} {
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [excluded [$term getName] $skip]
+        || ![excluded [$term getName] $patterns]} {
       continue
     }
     if {[$term getIoType] eq "INPUT"} {
@@ -78,33 +80,4 @@ proc keep_in_band {name insts x0 y0 x1 y1} {
     $region addInst $inst
   }
   puts "region $name: [llength $insts] cells in ($x0 $y0) ($x1 $y1) um"
-}
-
-# flops on the signal pins of a macro, through at most one buffer or inverter
-proc macro_flops {macro} {
-  set flops {}
-  foreach iterm [$macro getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$iterm getSigType] ne "SIGNAL" || [[$iterm getMTerm] getSigType] eq "CLOCK"} {
-      continue
-    }
-    if {[$iterm isInputSignal]} {
-      set inst [net_driver $net]
-      if {$inst ne "NULL" && [is_repeater $inst] && [set next [inst_net $inst 0]] ne "NULL"} {
-        set inst [net_driver $next]
-      }
-      if {$inst ne "NULL" && [is_flop $inst]} {
-        lappend flops $inst
-      }
-    } else {
-      foreach inst [net_loads $net] {
-        if {[is_flop $inst]} {
-          lappend flops $inst
-        } elseif {[is_repeater $inst] && [set next [inst_net $inst 1]] ne "NULL"} {
-          lappend flops {*}[lmap load [net_loads $next] {expr {[is_flop $load] ? $load : [continue]}}]
-        }
-      }
-    }
-  }
-  return [lsort -unique $flops]
 }

@@ -12,7 +12,7 @@ set_wire_values
 set core [[ord::get_db_block] getCoreArea]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set core_top [expr {double([$core yMax]) / $dbu}]
-keep_in_band port_band [port_flops $port_flop_skip] [expr {double([$core xMin]) / $dbu}] \
+keep_in_band port_band [port_flops * $port_flop_skip] [expr {double([$core xMin]) / $dbu}] \
   [expr {$core_top - $port_band_depth}] [expr {double([$core xMax]) / $dbu}] $core_top
 
 # a first placement gives the flops their places for stitching

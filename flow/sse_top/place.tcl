@@ -1,11 +1,85 @@
 source flow/lib/platform.tcl
 source flow/lib/scan.tcl
+source flow/lib/pins.tcl
+source flow/lib/macros.tcl
 source flow/$block/setup.tcl
 
 read_timing $macro_libs
 open_stage 2_floorplan
 read_constraints layout
 set_wire_values
+
+# SRAM flops stay beside their macro's pin edge, so that the 240 ps from clock to read data leave the rest of
+# the cycle to the flop; a bank's two macros share their pin channel and the open spine beside it
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set core [[ord::get_db_block] getCoreArea]
+set core_middle [expr {([$core yMin] + [$core yMax]) / 2.0 / $dbu}]
+set banks {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![string match fakeram* $master]} {
+    continue
+  }
+  set box [$inst getBBox]
+  lassign [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {double($value) / $dbu}}] x0 y0 x1 y1
+  if {[regexp {g_bank\\?\[(\d)\\?\]} [$inst getName] -> bank]} {
+    dict lappend banks $bank [list $inst $x0 $y0 $x1 $y1]
+    continue
+  }
+  if {[$inst getOrient] eq "R0"} {
+    set band [list [expr {$x0 - $macro_band_depth}] $y0 $x0 $y1]
+  } else {
+    set band [list $x1 $y0 [expr {$x1 + $macro_band_depth}] $y1]
+  }
+  keep_in_band [$inst getName]_flops [macro_flops $inst] {*}$band
+}
+dict for {bank pair} $banks {
+  lassign [lsort -real -index 1 $pair] west east
+  set channel_west [lindex $west 3]
+  set channel_east [lindex $east 1]
+  set y0 [lindex $west 2]
+  set y1 [lindex $west 4]
+  if {($y0 + $y1) / 2.0 < $core_middle} {
+    set open [list $y1 [expr {$y1 + $bank_band_depth}]]
+  } else {
+    set open [list [expr {$y0 - $bank_band_depth}] $y0]
+  }
+  set flops [concat [macro_flops [lindex $west 0]] [macro_flops [lindex $east 0]]]
+  keep_in_band bank${bank}_flops $flops $channel_west $y0 $channel_east $y1
+  set region [[ord::get_db_block] findRegion bank${bank}_flops]
+  odb::dbBox_create $region [expr {round(($channel_west - $bank_band_depth) * $dbu)}] [expr {round([lindex $open 0] * $dbu)}] \
+    [expr {round(($channel_east + $bank_band_depth) * $dbu)}] [expr {round([lindex $open 1] * $dbu)}]
+}
+
+# the spine lies between the tile rows
+set spine_bottom [expr {double([$core yMin]) / $dbu}]
+set spine_top [expr {double([$core yMax]) / $dbu}]
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] eq "sse_tile"} {
+    set box [$inst getBBox]
+    if {[$box yMin] < $core_middle * $dbu} {
+      set spine_bottom [expr {max($spine_bottom, double([$box yMax]) / $dbu)}]
+    } else {
+      set spine_top [expr {min($spine_top, double([$box yMin]) / $dbu)}]
+    }
+  }
+}
+
+# the port flops of the snapshot input and of the results stand at their die edges, each with the reset
+# synchronizer that masks its handshake output
+set west_flops [port_flops snap_in_* {}]
+set east_flops [port_flops res_out_* {}]
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match u_reset.u_snap_port_sync.* [$inst getName]]} {
+    lappend west_flops $inst
+  } elseif {[string match u_reset.u_res_port_sync.* [$inst getName]]} {
+    lappend east_flops $inst
+  }
+}
+set core_west [expr {double([$core xMin]) / $dbu}]
+set core_east [expr {double([$core xMax]) / $dbu}]
+keep_in_band snapshot_ports $west_flops $core_west $spine_bottom [expr {$core_west + $port_band_depth}] $spine_top
+keep_in_band result_ports $east_flops [expr {$core_east - $port_band_depth}] $spine_bottom $core_east $spine_top
 
 # a first placement gives the flops their places for stitching
 global_placement -skip_io -density $place_density

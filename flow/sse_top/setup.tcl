@@ -30,3 +30,8 @@ set scan_exclude {*first_stage* *second_stage*}
 
 # placement
 set place_density 0.65
+# SRAM flops within this depth of a macro's pin edge, and of a bank's pin channel into the open spine
+set macro_band_depth 10.0
+set bank_band_depth 20.0
+# port flops within this depth of the west and east die edges
+set port_band_depth 10.0
