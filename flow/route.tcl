@@ -8,6 +8,7 @@ read_constraints layout
 set_propagated_clock [all_clocks]
 set_wire_values
 
+set_routing_layers -signal $signal_layers -clock $clock_layers
 global_route -congestion_report_file $build/congestion.rpt -allow_congestion
 estimate_parasitics -global_routing
 repair_timing -setup_margin 5 -hold_margin 5
@@ -15,8 +16,7 @@ detailed_placement
 global_route -congestion_report_file $build/congestion_repaired.rpt
 
 # a route that does not close stops after 30 minutes with its markers in the report, to keep CI in bounds
-detailed_route -output_drc $build/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer [lindex [split $signal_layers -] end] \
-  -droute_time_limit 1800
+detailed_route -output_drc $build/route_drc.rpt -droute_time_limit 1800
 filler_placement $fillers
 global_connect
 

@@ -50,6 +50,14 @@ proc set_wire_values {} {
   set_wire_rc -clock -layer M5
 }
 
+# extraction into a SPEF, which the timer then reads
+proc extract_to_timer {spef} {
+  global platform
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $spef
+  read_spef $spef
+}
+
 proc read_constraints {mode} {
   global block
   set ::sdc_mode $mode

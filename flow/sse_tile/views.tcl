@@ -24,7 +24,7 @@ if {$::clock_tree_built} {
 }
 set_wire_values
 if {$stage in {5_route 6_final}} {
-  extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+  extract_to_timer $build/views_$view.spef
 } else {
   estimate_parasitics -placement
 }

@@ -7,7 +7,7 @@ set ::clock_tree_built 1
 read_constraints layout
 set_propagated_clock [all_clocks]
 set_wire_values
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+extract_to_timer $build/5_route.spef
 report_stage 5_route_extracted
 
 # timing round on the routed top, with the router redoing only the nets that changed; it runs only on a
@@ -16,6 +16,7 @@ set routed_setup [sta::worst_slack -max]
 set routed_hold [sta::worst_slack -min]
 if {$routed_setup < 0 || $routed_hold < 0} {
   remove_fillers
+  set_routing_layers -signal $signal_layers -clock $clock_layers
   global_route -start_incremental
   estimate_parasitics -global_routing
   # hold first, then setup again: one combined pass left setup misses behind the hold buffers
@@ -23,7 +24,7 @@ if {$routed_setup < 0 || $routed_hold < 0} {
   repair_timing -setup -setup_margin 0
   detailed_placement
   global_route -end_incremental
-  detailed_route -output_drc $build/eco_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -droute_time_limit 1800
+  detailed_route -output_drc $build/eco_drc.rpt -droute_time_limit 1800
   filler_placement $fillers
   global_connect
 } else {
@@ -33,6 +34,5 @@ if {$routed_setup < 0 || $routed_hold < 0} {
 save_stage 6_final
 write_def $build/final.def
 write_verilog $build/final.v
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/final.spef
+extract_to_timer $build/final.spef
 report_stage 6_final
