@@ -76,7 +76,7 @@ $(TOP)/2_floorplan.odb: $(TOP)/synth.v $(TILE)/sse_tile.lef $(TILE)/sse_tile_slo
 	$(call layout,sse_top,flow/sse_top/floorplan.tcl,$(TOP)/floorplan.log)
 
 place-top: $(TOP)/3_place.odb
-$(TOP)/3_place.odb: $(TOP)/2_floorplan.odb $(call stamp,top_place,$(FLOW_LIB) flow/sse_top/setup.tcl flow/sse_top/place.tcl)
+$(TOP)/3_place.odb: $(TOP)/2_floorplan.odb $(call stamp,top_place,$(FLOW_LIB) flow/lib/macros.tcl flow/sse_top/setup.tcl flow/sse_top/place.tcl)
 	$(call layout,sse_top,flow/sse_top/place.tcl,$(TOP)/place.log)
 
 cts-top: $(TOP)/4_cts.odb
@@ -136,7 +136,7 @@ ci:
 	.ci/run
 
 clean:
-	rm -rf $(TILE) $(TOP) $(STAMPS)
+	rm -rf $(TILE) $(TOP) $(STAMPS) build/handoff
 
 include tests/unit/engine/engine.mk
 
@@ -145,3 +145,6 @@ include tests/sims.mk
 
 # measurements across both levels
 include flow/measure.mk
+
+# gds and the views handed on
+include flow/handoff.mk
