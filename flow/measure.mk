@@ -25,6 +25,7 @@ FLAT_INPUTS := $(MEASURE_TOP)/6_final.odb $(MEASURE_TILE)/6_final.odb $(MEASURE_
   flow/lib/flat_timing.tcl flow/lib/platform.tcl constraints/sse_top_func.sdc constraints/sse_top.sdc
 
 $(MEASURE)/flat_slow.figures $(MEASURE)/flat_slow.clocks &: $(FLAT_INPUTS)
+	mkdir -p $(MEASURE)
 	rm -f $(MEASURE)/flat_slow.*
 	MEASURE_CORNER=slow MEASURE_OUT=$(MEASURE) MEASURE_TOP_NETLIST=$(MEASURE_TOP)/final.v \
 	  MEASURE_TILE_NETLIST=$(MEASURE_TILE)/final.v MEASURE_TOP_SPEF=$(MEASURE_TOP_SPEF) \
@@ -32,6 +33,7 @@ $(MEASURE)/flat_slow.figures $(MEASURE)/flat_slow.clocks &: $(FLAT_INPUTS)
 	  "$(call layout,sse_top,flow/lib/flat_timing.tcl,$(MEASURE)/flat_slow.log)"
 
 $(MEASURE)/flat_fast.figures: $(FLAT_INPUTS)
+	mkdir -p $(MEASURE)
 	rm -f $(MEASURE)/flat_fast.*
 	MEASURE_CORNER=fast MEASURE_OUT=$(MEASURE) MEASURE_TOP_NETLIST=$(MEASURE_TOP)/final.v \
 	  MEASURE_TILE_NETLIST=$(MEASURE_TILE)/final.v MEASURE_TOP_SPEF=$(MEASURE_TOP_SPEF) \
