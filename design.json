@@ -113,6 +113,7 @@
       "+test=paced",
       "+test=quarter",
       "+test=idle",
+      "+test=shift",
       "+test=jacobi",
       "+test=backpressure +seed=3",
       "+test=ring",

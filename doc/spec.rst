@@ -937,6 +937,10 @@ self-checking and is written from this specification. A run is selected with
    * - ``framing``
      - lines of 100, 240, 1, 248, 130, 119 and 121 beats, recovery bit exact,
        sticky bit and ``clear_errors``
+   * - ``shift``
+     - 2,000 idle cycles with ``scan_en`` and ``test_mode`` high and random
+       ``scan_in``, ports not judged, then both resets and a clean return to
+       idle with a clean status word
 
 All runs also check that ``snap_in_ready`` and ``res_out_valid`` stay low while
 ``rst_n`` is low, that a result word does not change or drop while

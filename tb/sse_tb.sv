@@ -54,6 +54,8 @@ module sse_tb;
   localparam int ERROR_LIMIT = 10;
   localparam int QUIET_CYCLES = 300;
   localparam int READY_TIMEOUT = 3000;
+  localparam int IDLE_CYCLES = 2000;
+  localparam int SHIFT_CYCLES = 2000;
 
   logic clk = 1'b0;
   logic ring_clk = 1'b0;
@@ -109,6 +111,7 @@ module sse_tb;
   int error_count = 0;
   bit checks_on = 1'b0;
   bit finished = 1'b0;
+  bit idle_window = 1'b0;
 
   // case contents
   logic [131:0] beats [BEAT_MAX];
@@ -646,20 +649,58 @@ module sse_tb;
     start_up();
     result_limit = 0;
     start_ns = $realtime;
-    repeat (2000) begin
-      @(posedge clk);
-      if (snap_in_ready !== 1'b1) fail("snap_in_ready not high while idle");
-    end
+    wait_idle();
     $display("FIGURE idle_start_ns %.1f", start_ns);
     $display("FIGURE idle_end_ns %.1f", $realtime);
 
     read_status(RING_DEFAULT_SETTING, status);
+    expect_idle_status(status);
+  endtask
+
+  task automatic wait_idle();
+    idle_window = 1'b1;
+    repeat (IDLE_CYCLES) begin
+      @(posedge clk);
+      if (snap_in_ready !== 1'b1) fail("snap_in_ready not high while idle");
+    end
+    idle_window = 1'b0;
+  endtask
+
+  task automatic expect_idle_status(input logic [RING_W-1:0] status);
     expect_field(status, "config_applied", STATUS_APPLIED, 1, 1);
     expect_field(status, "status_valid", STATUS_VALID, 1, 1);
     expect_field(status, "dwell_open", STATUS_DWELL_OPEN, 1, 0);
     expect_field(status, "bank_full", STATUS_BANK_FULL, 2, 0);
     expect_field(status, "dwell_count", STATUS_DWELLS, 16, 0);
     expect_field(status, "line_count", STATUS_LINES, 16, 0);
+  endtask
+
+  // The ports are not judged during the shift. In the netlist the chains run through every flop,
+  // so the outputs carry shifted data until both resets have acted.
+  task automatic test_shift();
+    logic [RING_W-1:0] status;
+
+    start_up();
+    result_limit = 0;
+    repeat (16) settle();
+    checks_on = 1'b0;
+    scan_en = 1'b1;
+    test_mode = 1'b1;
+    repeat (SHIFT_CYCLES) begin
+      scan_in = SCAN_CHAINS'({next_random(), next_random(), next_random()});
+      settle();
+    end
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    scan_in = '0;
+
+    start_up();
+    wait_idle();
+    read_status(RING_DEFAULT_SETTING, status);
+    expect_idle_status(status);
+    expect_field(status, "framing_error after shift", STATUS_FRAMING, 1, 0);
+    expect_field(status, "saturation after shift", STATUS_SATURATION, 1, 0);
+    expect_field(status, "bad_field after shift", STATUS_BAD_FIELD, 1, 0);
   endtask
 
   task automatic test_solve(input string name);
@@ -966,6 +1007,7 @@ module sse_tb;
   function automatic int watchdog_cycles(input string name);
     case (name)
       "idle": return 10000;
+      "shift": return 16000;
       "jacobi": return 60000;
       default: return 40000;
     endcase
@@ -995,6 +1037,7 @@ module sse_tb;
       "paced": test_paced();
       "quarter": test_quarter();
       "idle": test_idle();
+      "shift": test_shift();
       "jacobi": test_solve("jacobi");
       "backpressure": test_backpressure();
       "ring": test_ring();

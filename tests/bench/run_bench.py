@@ -33,9 +33,9 @@ def kit_cells(platform):
     return sorted(glob.glob(pattern))
 
 
-def build(design, root, folder, jobs, cells):
+def build(design, root, folder, jobs, cells, extra):
     bench = design["bench"]
-    files = design["files"] + bench["files"]
+    files = design["files"] + bench["files"] + extra
     includes = design.get("inc", []) + bench.get("inc", [])
     defines = design.get("defines", []) + bench.get("defines", [])
     command = ["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style",
@@ -84,11 +84,14 @@ def main():
     parser.add_argument("tests", nargs="*", help="test names (workload, ring, ...); default all runs of design.json")
     parser.add_argument("--root", default=str(ROOT), help="project root, where the runs start")
     parser.add_argument("--design", default="design.json", help="design description, relative to the root")
-    parser.add_argument("--build", default="build/bench", help="build folder, relative to the root")
+    parser.add_argument("--build", help="build folder, relative to the root (default build/bench, "
+                                         "or build/bench_gates with --gates)")
     parser.add_argument("--jobs", type=int, default=os.cpu_count() or 4, help="runs and compile jobs in parallel")
     parser.add_argument("--timeout", type=float, default=120.0, help="seconds a run may take")
     parser.add_argument("--seed", type=int, help="add +seed=N to every run")
     parser.add_argument("--no-build", action="store_true", help="reuse the last build")
+    parser.add_argument("--gates", action="store_true",
+                        help="bind the clock gate and SRAM enable checks of tests/bench/gate_monitor.sv")
     parser.add_argument("--cells", action="append",
                         help="library file of the kit cells that the RTL instantiates (clock gates); "
                              "default: the platform's sequential cells under $FLOW_HOME")
@@ -96,7 +99,8 @@ def main():
 
     root = pathlib.Path(options.root).resolve()
     design = json.loads((root / options.design).read_text())
-    folder = (root / options.build).resolve()
+    build_folder = options.build or ("build/bench_gates" if options.gates else "build/bench")
+    folder = (root / build_folder).resolve()
     (folder / "logs").mkdir(parents=True, exist_ok=True)
 
     missing = [path for path in design["bench"].get("data", []) if not (root / path).exists()]
@@ -119,7 +123,8 @@ def main():
         return 1
 
     cells = options.cells if options.cells is not None else kit_cells(design.get("platform", "asap7"))
-    if not options.no_build and not build(design, root, folder, options.jobs, cells):
+    extra = ["tests/bench/gate_monitor.sv"] if options.gates else []
+    if not options.no_build and not build(design, root, folder, options.jobs, cells, extra):
         return 1
     binary = folder / "obj" / "sim"
     period = design["clocks"][0]["period_ns"]
