@@ -88,9 +88,6 @@ if {$sdc_mode eq "layout"} {
   # layout times both modes at the core period with scan_en and test_mode free, so that shift paths get hold
   # repair; both are static in every real mode, and their setup is checked in shift mode
   set_false_path -setup -from [get_ports {scan_en test_mode}]
-  # the scan ports carry data only in shift, where their setup is checked at the shift period
-  set_false_path -setup -from [get_ports {scan_in[*]}]
-  set_false_path -setup -to [get_ports {scan_out[*]}]
 }
 
 # configuration ring, south edge

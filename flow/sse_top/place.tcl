@@ -132,7 +132,15 @@ for {set chain 0} {$chain < $core_chains} {incr chain} {
   lassign [take_nearest $core_flops [$db_block findBTerm "scan_out\[$chain\]"]] flop core_flops
   lappend last_flops $flop
 }
-set target [expr {([llength $core_flops] + $tile_chains * $tile_length + $core_chains - 1) / $core_chains}]
+# and every spine chain starts on the flop nearest its scan input, since sign-off times the scan inputs in
+# functional mode too, against 30% of the period
+set first_flops {}
+for {set chain $tile_chains} {$chain < $core_chains} {incr chain} {
+  lassign [take_nearest $core_flops [$db_block findBTerm "scan_in\[$chain\]"]] flop core_flops
+  lappend first_flops $flop
+}
+set target [expr {([llength $core_flops] + [llength $first_flops] + $tile_chains * $tile_length + $core_chains - 1) \
+  / $core_chains}]
 set in_tile_chain [expr {max(0, $target - $tile_length)}]
 
 set lengths {}
@@ -150,7 +158,8 @@ foreach tile $tiles {
     incr index
   }
 }
-foreach flops [split_even [lrange $core_flops $next end] $spine_chains] {
+foreach flops [split_even [lrange $core_flops $next end] $spine_chains] first $first_flops {
+  set flops [linsert $flops 0 $first]
   lappend flops [lindex $last_flops $index]
   port_net "scan_in\[$index\]"
   stitch_chain [$db_block findBTerm "scan_in\[$index\]"] $flops [$db_block findBTerm "scan_out\[$index\]"]
