@@ -1,39 +1,60 @@
-run,block,rtl,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,instances,record
-t1-synth,sse_tile,06:40,synthesis,-82,,,,,15574,117027,tile_first_synthesis.rst
-t1-synth-price07,sse_tile,06:47,synthesis,-56,,,,,15887,121283,tile_first_synthesis.rst
-t1-floorplan,sse_tile,06:40,2_floorplan,-130.6,-18243,-10.1,,,16941,119729,tile_first_layout.rst
-t1-place,sse_tile,06:40,3_place,-61.6,-58207,2.1,,,16976,128852,tile_first_layout.rst
-t1-cts,sse_tile,06:40,4_cts,-34.5,-1270,0.9,,,17698,134188,tile_first_layout.rst
-t1-route,sse_tile,06:40,5_route,0.5,0,1.2,none reported,0,23390,218218,tile_first_layout.rst
-t1-eco,sse_tile,06:40,6_final,2.9,0,6.7,none reported,0,23390,218883,tile_first_layout.rst
-t2-final,sse_tile,07:00,6_final,-11.8,-241,4.8,none reported,0,25553,224769,tile_first_layout.rst
-t3-synth,sse_tile,07:50,synthesis,-105,,,,,11756,86317,tile_first_synthesis.rst
-t3-place,sse_tile,07:50,3_place,-45.0,-1365,-2.6,,,13466,95499,tile_first_layout.rst
-t3-cts,sse_tile,07:50,4_cts,11.2,0,4.9,,,14075,100355,tile_first_layout.rst
-t3-route,sse_tile,07:50,5_route,-0.5,-0.5,1.9,none reported,0,17634,152642,tile_first_layout.rst
-t3-final,sse_tile,07:50,6_final,1.5,0,3.1,none reported,0,17634,153067,tile_first_layout.rst
-p1-synth,sse_top,07:50,synthesis,-61,,,,,30216,93603,
-p1-place,sse_top,07:50,3_place,-378.1,-78918,-10.1,,,179373,117634,top_first_layout.rst
-p1-cts,sse_top,07:50,4_cts,-189.4,-54163,0.9,,,180001,123102,top_first_layout.rst
-p1-route,sse_top,07:50,global route failed,,,,18% of the die over capacity (354% peak),,,,top_first_layout.rst
-p2-place,sse_top,08:40,3_place,-339.0,-18221,-4.8,,,191375,116484,top_first_layout.rst
-p2-cts,sse_top,08:40,4_cts,-186.4,-14456,1.6,,,191847,119878,top_first_layout.rst
-p2-route,sse_top,08:40,detailed route stopped at iteration 10,,,,global route passed,754,,,top_first_layout.rst
-t7-final,sse_tile,09:10,6_final,-0.5,-0.5,4.5,none reported,0,19139,163189,tile_first_layout.rst
-p3-route,sse_top,09:15,detailed route stopped at iteration 8,,,,global route passed,757,,,top_first_layout.rst
-t8-synth,sse_tile,09:40,synthesis,-52,,,,,11729,83633,tile_first_synthesis.rst
-t8-place,sse_tile,09:40,3_place,-46.1,-217,1.5,,,13319,91792,tile_first_layout.rst
-t8-cts,sse_tile,09:40,4_cts,10.0,0,1.1,,,13823,96033,tile_first_layout.rst
-t8-route,sse_tile,09:40,5_route,3.2,0,-1.9,none reported,0,19338,166582,tile_first_layout.rst
-t8-final,sse_tile,09:40,6_final,1.5,0,-0.3,none reported,0,19338,167098,tile_first_layout.rst
-p4-place,sse_top,09:40,3_place,-209.5,-9597,-5.0,,,191342,104219,top_first_layout.rst
-p4-cts,sse_top,09:40,4_cts,-183.0,-21280,2.6,,,191790,108064,top_first_layout.rst
-p5-place,sse_top,09:55,3_place,-290.9,-12716,-4.8,,,191389,104563,top_first_layout.rst
-p5-cts,sse_top,09:55,4_cts,-168.6,-18497,3.2,,,191954,109509,top_first_layout.rst
-p5-route,sse_top,09:55,5_route,-98.4,-98.4,1.8,none reported,0,234989,326101,top_first_layout.rst
-p5-final,sse_top,09:55,6_final,-63.2,-70.8,6.9,none reported,0,234989,327162,top_first_layout.rst
-t9-final,sse_tile,09:40,6_final (extracted for timing),-3.0,-5.1,-4.4,none reported,0,19338,167098,tile_first_layout.rst
-t8-signoff,sse_tile,09:40,sign-off slack and clocks (clocks pass),-10.3,-19.5,-2.9,,,,,tile_first_layout.rst
-p6-route,sse_top,09:55,5_route,-182.4,-6581,2.9,none reported,0,234989,328665,top_first_layout.rst
-p6-final,sse_top,09:55,6_final (extracted for timing),-132.3,-5963,6.7,none reported,0,234989,329192,top_first_layout.rst
-p6-signoff,sse_top,09:55,sign-off slack on p6-final,-143.1,-3733,5.9,,,,,top_first_layout.rst
+run,block,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,instances,record
+t1-synth,sse_tile,uncommitted RTL of 06:40,synthesis,-82,,,,,15574,117027,tile_first_synthesis.rst
+t1-synth-price07,sse_tile,uncommitted RTL of 06:47,synthesis,-56,,,,,15887,121283,tile_first_synthesis.rst
+t1-floorplan,sse_tile,uncommitted RTL of 06:40,2_floorplan,-130.6,-18243,-10.1,,,16941,119729,tile_first_layout.rst
+t1-place,sse_tile,uncommitted RTL of 06:40,3_place,-61.6,-58207,2.1,,,16976,128852,tile_first_layout.rst
+t1-cts,sse_tile,uncommitted RTL of 06:40,4_cts,-34.5,-1270,0.9,,,17698,134188,tile_first_layout.rst
+t1-route,sse_tile,uncommitted RTL of 06:40,5_route,0.5,0,1.2,none reported,0,23390,218218,tile_first_layout.rst
+t1-eco,sse_tile,uncommitted RTL of 06:40,6_final,2.9,0,6.7,none reported,0,23390,218883,tile_first_layout.rst
+t2-final,sse_tile,uncommitted RTL of 07:00,6_final,-11.8,-241,4.8,none reported,0,25553,224769,tile_first_layout.rst
+t3-synth,sse_tile,uncommitted RTL of 07:50,synthesis,-105,,,,,11756,86317,tile_first_synthesis.rst
+t3-place,sse_tile,uncommitted RTL of 07:50,3_place,-45.0,-1365,-2.6,,,13466,95499,tile_first_layout.rst
+t3-cts,sse_tile,uncommitted RTL of 07:50,4_cts,11.2,0,4.9,,,14075,100355,tile_first_layout.rst
+t3-route,sse_tile,uncommitted RTL of 07:50,5_route,-0.5,-0.5,1.9,none reported,0,17634,152642,tile_first_layout.rst
+t3-final,sse_tile,uncommitted RTL of 07:50,6_final,1.5,0,3.1,none reported,0,17634,153067,tile_first_layout.rst
+p1-synth,sse_top,uncommitted RTL of 07:50,synthesis,-61,,,,,30216,93603,
+p1-place,sse_top,uncommitted RTL of 07:50,3_place,-378.1,-78918,-10.1,,,179373,117634,top_first_layout.rst
+p1-cts,sse_top,uncommitted RTL of 07:50,4_cts,-189.4,-54163,0.9,,,180001,123102,top_first_layout.rst
+p1-route,sse_top,uncommitted RTL of 07:50,global route failed,,,,18% of the die over capacity (354% peak),,,,top_first_layout.rst
+p2-place,sse_top,uncommitted RTL of 08:40,3_place,-339.0,-18221,-4.8,,,191375,116484,top_first_layout.rst
+p2-cts,sse_top,uncommitted RTL of 08:40,4_cts,-186.4,-14456,1.6,,,191847,119878,top_first_layout.rst
+p2-route,sse_top,uncommitted RTL of 08:40,detailed route stopped at iteration 10,,,,global route passed,754,,,top_first_layout.rst
+t7-final,sse_tile,uncommitted RTL of 09:10,6_final,-0.5,-0.5,4.5,none reported,0,19139,163189,tile_first_layout.rst
+p3-route,sse_top,uncommitted RTL of 09:15,detailed route stopped at iteration 8,,,,global route passed,757,,,top_first_layout.rst
+t8-synth,sse_tile,uncommitted RTL of 09:40,synthesis,-52,,,,,11729,83633,tile_first_synthesis.rst
+t8-place,sse_tile,uncommitted RTL of 09:40,3_place,-46.1,-217,1.5,,,13319,91792,tile_first_layout.rst
+t8-cts,sse_tile,uncommitted RTL of 09:40,4_cts,10.0,0,1.1,,,13823,96033,tile_first_layout.rst
+t8-route,sse_tile,uncommitted RTL of 09:40,5_route,3.2,0,-1.9,none reported,0,19338,166582,tile_first_layout.rst
+t8-final,sse_tile,uncommitted RTL of 09:40,6_final,1.5,0,-0.3,none reported,0,19338,167098,tile_first_layout.rst
+p4-place,sse_top,uncommitted RTL of 09:40,3_place,-209.5,-9597,-5.0,,,191342,104219,top_first_layout.rst
+p4-cts,sse_top,uncommitted RTL of 09:40,4_cts,-183.0,-21280,2.6,,,191790,108064,top_first_layout.rst
+p5-place,sse_top,uncommitted RTL of 09:55,3_place,-290.9,-12716,-4.8,,,191389,104563,top_first_layout.rst
+p5-cts,sse_top,uncommitted RTL of 09:55,4_cts,-168.6,-18497,3.2,,,191954,109509,top_first_layout.rst
+p5-route,sse_top,uncommitted RTL of 09:55,5_route,-98.4,-98.4,1.8,none reported,0,234989,326101,top_first_layout.rst
+p5-final,sse_top,uncommitted RTL of 09:55,6_final,-63.2,-70.8,6.9,none reported,0,234989,327162,top_first_layout.rst
+t9-final,sse_tile,uncommitted RTL of 09:40,6_final (extracted for timing),-3.0,-5.1,-4.4,none reported,0,19338,167098,tile_first_layout.rst
+t8-signoff,sse_tile,uncommitted RTL of 09:40,sign-off slack and clocks (clocks pass),-10.3,-19.5,-2.9,,,,,tile_first_layout.rst
+p6-route,sse_top,uncommitted RTL of 09:55,5_route,-182.4,-6581,2.9,none reported,0,234989,328665,top_first_layout.rst
+p6-final,sse_top,uncommitted RTL of 09:55,6_final (extracted for timing),-132.3,-5963,6.7,none reported,0,234989,329192,top_first_layout.rst
+p6-signoff,sse_top,uncommitted RTL of 09:55,sign-off slack on p6-final,-143.1,-3733,5.9,,,,,top_first_layout.rst
+t11-place,sse_tile,f57e970,3_place,-46.1,-216.7,1.5,,,13319.0,91792,tile_port_band.rst
+t11-final,sse_tile,f57e970,6_final,-3.0,-5.1,-4.4,none reported,0,19337.6,167098,tile_port_band.rst
+p7-place,sse_top,f57e970,3_place,-274.0,-12485.3,-5.0,,,191406.6,104930,top_timing_closure.rst
+p7-cts,sse_top,f57e970,4_cts,-225.0,-24966.3,1.5,,,191906.5,108604,top_timing_closure.rst
+p7-final,sse_top,f57e970,6_final,-132.3,-5963.4,6.7,none reported,0,234988.7,329192,top_timing_closure.rst
+t12-place,sse_tile,b416911,3_place,-23.1,-50.3,8.7,,,13318.5,91790,tile_port_band.rst
+t12-cts,sse_tile,b416911,4_cts,13.7,0,5.1,,,13720.9,95068,tile_port_band.rst
+t12-final,sse_tile,b416911,6_final,14.8,0,6.0,none reported,0,19337.6,158818,tile_port_band.rst
+t12-signoff,sse_tile,b416911,sign-off slack clocks electrical (all pass),18.6,,4.3,,,,,tile_port_band.rst
+p8-place,sse_top,working tree after f57e970,3_place,-146.6,-10242.4,-5.1,,,191320.6,103859,top_timing_closure.rst
+p9-place,sse_top,working tree after 107a820,3_place,-346.4,-27643.3,-3.2,,,191519.3,106116,top_timing_closure.rst
+p10-place,sse_top,working tree after c79bc3d,3_place,-276.0,-3793.2,-3.5,,,191359.0,105019,top_timing_closure.rst
+p11-place,sse_top,working tree after c79bc3d,3_place,-862.1,-817088.3,-4.8,,,192556.9,119090,top_timing_closure.rst
+p12-place,sse_top,working tree after c79bc3d,3_place,-371.5,-16389.0,-5.0,,,191368.5,105229,top_timing_closure.rst
+p13-place,sse_top,working tree after c79bc3d,3_place,-151.8,-5582.5,-4.2,,,191384.4,105581,top_timing_closure.rst
+p14-place,sse_top,working tree after c79bc3d,3_place,-115.9,-3738.1,-4.0,,,191363.5,105477,top_timing_closure.rst
+p14-cts,sse_top,working tree after c79bc3d,4_cts,-27.5,-213.9,3.1,,,192071.2,111004,top_timing_closure.rst
+p14-final,sse_top,working tree after c79bc3d,6_final,23.9,0,0.7,none reported,0,234988.7,332059,top_timing_closure.rst
+p15-place,sse_top,working tree after 011957e,3_place,-265.8,-19413.0,-3.8,,,191360.7,104932,top_timing_closure.rst
+p15-cts,sse_top,working tree after 011957e,4_cts,-5.2,-14.9,2.5,,,192101.5,111058,top_timing_closure.rst
+p15-final,sse_top,working tree after 011957e,6_final,20.6,0,1.9,none reported,0,234988.7,335417,top_timing_closure.rst
