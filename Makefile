@@ -1,5 +1,6 @@
 include tools/tools.mk
 include tools/sims.mk
+include tools/power.mk
 
 SHELL := /bin/bash
 .DELETE_ON_ERROR:
@@ -24,7 +25,7 @@ SRAMS := fakeram7_256x256 fakeram_256x64 fakeram7_128x64
 
 .PHONY: synth-tile floorplan-tile place-tile cts-tile route-tile final-tile views-tile early-tile
 .PHONY: synth-top floorplan-top place-top cts-top route-top final-top early-top
-.PHONY: equiv-tile equiv-top picture-tile picture-top check-floorplan bench unit model ci clean
+.PHONY: equiv-tile equiv-top picture-tile picture-top check-floorplan bench unit model signoff ci clean
 
 # tile synthesis
 synth-tile: $(TILE)/synth.v
@@ -132,6 +133,17 @@ unit: engine-unit
 model:
 	python3 -m model.accuracy
 
+# every level from a clean checkout to GDS, the whole sign-off at each level, tile first, and the project's
+# own checks; every step runs, and the target fails if any of them failed
+OWN_CHECKS := scan-shift reset-x flat-timing clock-check cell-check
+signoff:
+	$(MAKE) final-tile views-tile gds-tile final-top gds-top
+	status=0; \
+	signoff run signoff/sse_tile.toml --out build/signoff/sse_tile || status=1; \
+	signoff run signoff/sse_top.toml --out build/signoff/sse_top || status=1; \
+	for check in $(OWN_CHECKS); do $(MAKE) $$check || status=1; done; \
+	exit $$status
+
 ci:
 	.ci/run
 
@@ -148,3 +160,6 @@ include flow/measure.mk
 
 # gds and the views handed on
 include flow/handoff.mk
+
+# power from the testbench activity on the final netlists
+include tests/power/power.mk
