@@ -10,6 +10,7 @@ module sse_reset_ctl #(
   output logic res_port_enable,
   output logic core_reset,
   output logic core_gate_force,
+  output logic core_gate_force_next,
   output logic ring_port_enable
 );
 
@@ -53,16 +54,19 @@ module sse_reset_ctl #(
   end
 
   // the root gates stay open for a few cycles after the reset falls, so that
-  // every tile pin register behind them also sees it fall.
+  // every tile pin register behind them also sees it fall. The next value is
+  // also an output, for the copies that stand beside the tiles' root gates.
+  assign core_gate_force_next = core_reset | (core_gate_force & (tail_count != $clog2(GATE_TAIL_CYCLES)'(GATE_TAIL_CYCLES - 1)));
+
+  always_ff @(posedge clk) begin
+    core_gate_force <= core_gate_force_next;
+  end
+
   always_ff @(posedge clk) begin
     if (core_reset) begin
-      core_gate_force <= 1'b1;
       tail_count <= '0;
     end else if (core_gate_force) begin
       tail_count <= tail_count + 1'b1;
-      if (tail_count == $clog2(GATE_TAIL_CYCLES)'(GATE_TAIL_CYCLES - 1)) begin
-        core_gate_force <= 1'b0;
-      end
     end
   end
 

@@ -29,6 +29,7 @@ module sse_top
   logic res_port_enable;
   logic core_reset;
   logic core_gate_force;
+  logic core_gate_force_next;
   logic ring_port_enable;
 
   logic config_request;
@@ -84,6 +85,7 @@ module sse_top
   logic [TILES-1:0][63:0] snap_data;
   logic [TILES-1:0][1:0] tile_status;
   logic [TILES-1:0] tile_reset;
+  logic [TILES-1:0] tile_gate_force;
   logic [TILES-1:0] tile_clock_enable;
   logic [TILES-1:0] tile_clock;
   logic saturation_event;
@@ -160,6 +162,7 @@ module sse_top
     .res_port_enable(res_port_enable),
     .core_reset(core_reset),
     .core_gate_force(core_gate_force),
+    .core_gate_force_next(core_gate_force_next),
     .ring_port_enable(ring_port_enable)
   );
 
@@ -457,6 +460,13 @@ module sse_top
     tile_reset <= {TILES{core_reset}};
   end
 
+  // root gate forcing, one copy of core_gate_force per tile beside its root
+  // gate: the gate's clock pin is reached about 420 ps before the spine's
+  // registers, so its enable must come from a register at the gate
+  always_ff @(posedge clk) begin
+    tile_gate_force <= {TILES{core_gate_force_next}};
+  end
+
   always_ff @(posedge clk) begin
     if (core_reset) begin
       saturation_event <= 1'b0;
@@ -471,7 +481,7 @@ module sse_top
 
     sse_clock_gate u_tile_gate (
       .clk(clk),
-      .enable(tile_clock_enable[tile] | core_gate_force),
+      .enable(tile_clock_enable[tile] | tile_gate_force[tile]),
       .test_enable(test_enable),
       .gated_clock(tile_clock[tile])
     );
