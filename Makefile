@@ -120,8 +120,8 @@ check-floorplan: $(TILE)/3_place.odb $(TOP)/3_place.odb
 	python3 scripts/check_floorplan.py --tile $(TILE) --top $(TOP)
 
 bench:
-	signoff run signoff/sse_tile.toml --only lock,design,bench
-	signoff run signoff/sse_top.toml --only lock,design,bench
+	signoff run signoff/sse_tile.toml --only lock,design,bench --out build/signoff/bench_tile
+	signoff run signoff/sse_top.toml --only lock,design,bench --out build/signoff/bench_top
 
 # unit benches of the engine, tile, scheduler, vector store and periphery
 unit: engine-unit
