@@ -15,7 +15,9 @@ set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
 read_constraints layout
 estimate_parasitics -placement
-repair_timing -setup_margin 10 -hold_margin 5
+# flat timing across both levels refers the port budgets to a flop inside a tile, and there the input
+# hold paths read up to 9 ps worse at FF than against the tiles' views, so the top keeps 10 ps of hold
+repair_timing -setup_margin 10 -hold_margin $hold_margin
 detailed_placement
 check_placement
 

@@ -28,6 +28,9 @@ set clock_layers M4-M7
 # scan: every tile chain passes through the spine, the other chains hold spine flops alone
 set scan_exclude {*first_stage* *second_stage*}
 
+# hold margin of the top's repairs, in ps
+set hold_margin 10
+
 # placement
 set place_density 0.65
 # SRAM flops within this depth of a macro's pin edge, and of a bank's pin channel into the open spine
