@@ -8,5 +8,6 @@ foreach lef $::env(PICTURE_LEFS) {
 }
 read_def $::env(PICTURE_DEF)
 
-# cells and macros only, so the grid does not hide the floorplan
-save_image -resolution $::env(PICTURE_RESOLUTION) -display_option {Nets/* false} $::env(PICTURE_FILE)
+# cells, macros, pins and signal wires; the supply grid is left out, since it would hide the floorplan
+save_image -resolution $::env(PICTURE_RESOLUTION) -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  $::env(PICTURE_FILE)
