@@ -38,3 +38,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flops are swapped to scan flops after the floorplan and stitched after a first placement"
+
+[[allow]]
+what = "unread_input"
+names = ["ctl_command[0]", "ctl_command[1]", "ctl_command[2]", "ctl_command[3]", "ctl_command[4]", "ctl_command[5]", "ctl_command[6]", "ctl_command[7]", "ctl_command[9]", "ctl_command[10]", "ctl_command[11]"]
+reason = "the Jacobi command word is broadcast whole to every tile (interface: Jacobi command); a tile reads its kind, its slot and the parity of its step number, and the rest of the step number and the zero low byte have no use inside it"
