@@ -51,8 +51,9 @@ Review of the plan
      - Reset synchronizers assert asynchronously, the handshake outputs are
        gated by their outputs, and the core reset is stretched with every
        clock-gate enable forced on.
-     - ``reset_core``, ``reset_ring``. Four-state reset simulation with no
-       unknown control output (planned)
+     - ``reset_core``, ``reset_ring``. Four-state reset simulation of the RTL
+       and the final netlists with no unknown control output (``make reset-x``,
+       in CI)
    * - 4
      - After a core reset alone nothing started the configuration handshake, so
        the core ran on defaults. Status sampled on ``ring_clk`` from counters on
@@ -90,8 +91,9 @@ Review of the plan
        top. The top's mesh puts straps under every bump's whole footprint,
        sized from an early drop run with estimated currents.
      - Early drop run of the tile (0.55% at a guessed 25% activity, before
-       its M6 straps were doubled). Early drop run of the top and sign-off
-       drop at both levels (planned)
+       its M6 straps were doubled). Sign-off drop: tile 0.16% (passes), top
+       2.69% on VDD and 3.05% on VSS against its 2.0%, which is open
+       (``runs/signoff_tile.rst``, ``runs/signoff_top.rst``)
    * - 8
      - Two vectoring micro-rotations in series in one cycle take about 650 to
        850 ps in RVT at SS, more than the period less uncertainty and derate.
@@ -102,7 +104,8 @@ Review of the plan
        held under 32% by synthesis. The factor loop is 11 cycles, inside the
        three-stream revisit at every engine count.
      - Tile flow through routing: setup at SS with scan flops, clock gates,
-       derate and uncertainty, and the SLVT share
+       derate and uncertainty, and the SLVT share. Sign-off slack at both
+       levels (tile +18.6 ps) and the SLVT share across both levels (14.4%)
    * - 9
      - With all four buffer macros at the west end of the spine, factor column
        0 could not stand under tile 0, and columns 0 and 1 crowded the centre.
@@ -110,7 +113,8 @@ Review of the plan
      - The spine runs input, factor column 0, bank A, factor column 1, centre,
        factor column 2, bank B, factor column 3, vector store and output.
      - Floorplan check of the placed tile and top: column spans, macro
-       orientation and channel widths. Layout picture (planned)
+       orientation and channel widths. Layout pictures of both levels in
+       ``doc/``
 
 Second review
 -------------

@@ -555,7 +555,11 @@ register. The enable of every clock gate in front of a register with a reset is
 forced on while the reset is active and for 8 cycles after it, so the registers
 behind a root gate also see the reset end. Five gates in front of data registers
 alone are not forced (the snapshot buffer's output gate and the four quarter
-gates of the beat assembly), because nothing behind them is reset.
+gates of the beat assembly), because nothing behind them is reset. Each tile's
+root gate takes the force from a copy of the force register of its own, loaded
+from the same next value and placed beside the gate, since a root gate is
+clocked about 420 ps ahead of the spine's registers and leaves its enable too
+little of the cycle to cross the die.
 
 .. list-table:: Reset of one domain alone
    :header-rows: 1

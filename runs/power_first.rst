@@ -190,3 +190,48 @@ window as its RTL run. Glitch power is not counted. An SRAM whose ``ce_in`` is h
 gated would be counted as enabled. The harness's failure on a run that ends inside its window was not
 seen on a real run. The sign-off's own full-load figure was not compared, since it takes its window
 from its own settings.
+
+Second measurement
+------------------
+
+``make power`` (3 threads, about 40 minutes beside other runs) on the build ``p17`` of commit 0d7700f,
+with the flow's ``final.spef`` of both levels, gave:
+
+.. list-table:: Power at the typical corner, in mW, run ``pw-p17``
+   :header-rows: 1
+   :widths: 16 12 12 12 14 14 10
+
+   * - Run
+     - Top cells
+     - Tile cells
+     - All cells
+     - SRAMs (est.)
+     - Total (est.)
+     - Share
+   * - ``idle``
+     - 13.19
+     - 2.12
+     - 15.32
+     - 6.20
+     - 21.52
+     - 3.0%
+   * - ``quarter``
+     - 22.22
+     - 137.86
+     - 160.08
+     - 8.69
+     - 168.76
+     - 31.7%
+   * - ``workload``
+     - 41.45
+     - 463.26
+     - 504.71
+     - 16.15
+     - 520.86
+     - 100%
+
+No SRAM is enabled in the idle window (``power_idle_srams_enabled 0``), and every pin of both levels
+took its activity from the simulation (100%). The budgets of 15% (idle) and 40% (quarter) are met. The
+top's idle power rose from 4.54 to 13.19 mW against the first measurement, which was made on the layout
+of f57e970 before the port bands, the per-port reset synchronizers, the root-gate copies and the 10 ps
+hold margin; the rise was not traced further.

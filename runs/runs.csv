@@ -58,3 +58,17 @@ p14-final,sse_top,working tree after c79bc3d,6_final,23.9,0,0.7,none reported,0,
 p15-place,sse_top,working tree after 011957e,3_place,-265.8,-19413.0,-3.8,,,191360.7,104932,top_timing_closure.rst
 p15-cts,sse_top,working tree after 011957e,4_cts,-5.2,-14.9,2.5,,,192101.5,111058,top_timing_closure.rst
 p15-final,sse_top,working tree after 011957e,6_final,20.6,0,1.9,none reported,0,234988.7,335417,top_timing_closure.rst
+ci-3daa-tile,sse_tile,3daadb8,6_final,14.8,0,6.0,none reported,0,19337.6,158818,tile_port_band.rst
+ci-3daa-place,sse_top,3daadb8,3_place,-194.9,-5276.9,-4.4,,,191353.3,104916,top_timing_closure.rst
+ci-3daa-cts,sse_top,3daadb8,4_cts,-78.5,-9268.8,1.1,,,192236.4,112730,top_timing_closure.rst
+ci-3daa-final,sse_top,3daadb8,6_final,-23.9,-41.4,-1.1,none reported,0,234988.7,336434,top_timing_closure.rst
+p16-place,sse_top,9fbd7b2,3_place,-170.8,-10177.5,-3.8,,,191469.8,106626,top_timing_closure.rst
+p16-cts,sse_top,9fbd7b2,4_cts,12.3,0,5.0,,,192149.7,112247,top_timing_closure.rst
+p16-final,sse_top,9fbd7b2,6_final,5.9,0,5.7,none reported,0,234988.7,335526,top_timing_closure.rst
+so-tile1,sse_tile,3daadb8,whole sign-off (fails structure: 11 unread inputs),18.6,0,4.3,,0,19337.6,,signoff_tile.rst
+so-tile2,sse_tile,106d1a2 (layout of 3daadb8),whole sign-off (SIGNOFF PASS),18.6,0,4.3,,0,19337.6,,signoff_tile.rst
+so-top2,sse_top,0d7700f (p17),whole sign-off (fails electrical clocks ir; see record),,,,,,,,signoff_top.rst
+p18-final,sse_top,0154e6e,6_final (post-route round on p17's route),11.5,0,7.7,none reported,0,234988.7,336330,signoff_top.rst
+so-top-eco,sse_top,0154e6e (p18),sign-off electrical and slack (both pass),18.1,0,0.5,,,,,signoff_top.rst
+p19-cts,sse_top,0154e6e + clock tree -max_sink_slew 70,4_cts,12.6,0,10.0,,,192080.1,111002,signoff_top.rst
+p19-final,sse_top,0154e6e + clock tree -max_sink_slew 70,6_final (flat setup -16.2),9.2,0,4.7,none reported,0,234988.7,339289,signoff_top.rst

@@ -38,13 +38,15 @@ handshakes now stand in 10 um bands at the west and east edges.
 Figures
 -------
 
-==========  =================  ================  ==============  ================  =======
-Run         Placement (ps)     Clock tree (ps)   Route (ps)      Final (ps)        Markers
-==========  =================  ================  ==============  ================  =======
-``p7``      -274.0 / -5.0      -225.0 / +1.5     -132.3 / +1.5   -132.3 / +6.7     0
-``p14``     -115.9 / -4.0      -27.5 / +3.1      -41.9 / -4.8    +23.9 / +0.7      0
-``p15``     -265.8 / -3.8      -5.2 / +2.5       +20.6 / +1.9    +20.6 / +1.9      0
-==========  =================  ================  ==============  ================  =======
+============  =================  ================  ==============  ================  =======
+Run           Placement (ps)     Clock tree (ps)   Route (ps)      Final (ps)        Markers
+============  =================  ================  ==============  ================  =======
+``p7``        -274.0 / -5.0      -225.0 / +1.5     -132.3 / +1.5   -132.3 / +6.7     0
+``p14``       -115.9 / -4.0      -27.5 / +3.1      -41.9 / -4.8    +23.9 / +0.7      0
+``p15``       -265.8 / -3.8      -5.2 / +2.5       +20.6 / +1.9    +20.6 / +1.9      0
+``ci-3daa``   -194.9 / -4.4      -78.5 / +1.1      -31.7 / -7.7    -23.9 / -1.1      0
+``p16``       -170.8 / -3.8      +12.3 / +5.0      -11.7 / +2.9    +5.9 / +5.7       0
+============  =================  ================  ==============  ================  =======
 
 Each cell gives setup and hold slack at SS and FF in the flow's own timing, route after extraction.
 ``p14`` ran the placement of commit 285f225 on the RTL of c79bc3d, and its post-route round mended
@@ -56,3 +58,25 @@ between runs that differ little (the worst path of ``p15`` at placement is insid
 controller, which placed well in ``p14``). The figures after the clock tree include the first timing
 repair. Sign-off's own timing of ``p15`` and the flat timing across both levels are in the run table
 where they were made.
+
+Root gate enables
+-----------------
+
+The CI build of commit 3daadb8 (``ci-3daa``, the first with the scan inputs timed in layout) ended at
+-23.9 ps. Its only two setup misses were the gating checks of the root clock gates of tiles 7 and 0:
+
+::
+
+  u_reset.core_gate_force/CLK    713.9   (spine register, at the tiles' mean arrival)
+  .../QN, 5 buffers and a NAND   943.8   ENA of g_tile[7].u_tile_gate.u_cell
+  gate CLK                      1004.7   (the gate stands about 420 ps ahead of the spine's registers)
+  required                       919.9   slack -23.9
+
+A root gate is clocked by the top's tree ahead of the tile's own tree, so its enable has about 200 ps
+after the launching register's clock. One force register at the centre could not reach eight gates
+across the die in that time. Commit 9fbd7b2 gives each tile's gate a copy of the force register, loaded
+from the same next value and so equal to it in every cycle, and the gate's enable is that copy OR the
+tile's own enable register. The hold miss of ``ci-3daa`` (-1.1 ps on ``scan_in[57]`` into tile 7 at
+FF, after the post-route round had mended it to the estimate) did not return in ``p16``.
+``p16`` ran commit 9fbd7b2 on 6 threads and needed the post-route round, which took setup from
+-11.7 to +5.9 ps.

@@ -1,0 +1,25 @@
+name,figure,value
+sse_tile,bench_cycles,16845
+sse_tile,bench_idle_end_ns,1528.2
+sse_tile,bench_idle_start_ns,110.2
+sse_tile,bench_qr_cycles_per_snapshot,9
+sse_tile,bench_qr_drain_cycles,4701
+sse_tile,bench_qr_paced_cycles_per_snapshot,9
+sse_tile,bench_qr_paced_held_cycles,0
+sse_tile,bench_qr_startup_cycles,4006
+sse_tile,bench_quarter_end_ns,15511.9
+sse_tile,bench_quarter_start_ns,9386.1
+sse_tile,bench_workload_end_ns,5229.9
+sse_tile,bench_workload_start_ns,3698.5
+sse_tile,cell_area_um2,13748.9
+sse_tile,core_area_um2,19337.6
+sse_tile,die_area_um2,19945.8
+sse_tile,excepted_endpoints,0
+sse_tile,exceptions,4
+sse_tile,hold_slack_ns,0.004349
+sse_tile,period_ns,0.709
+sse_tile,power_mw,30.4302
+sse_tile,setup_slack_ns,0.018558
+sse_tile,synth_cells,83633
+sse_tile,timed_endpoints,57742
+sse_tile,wire_length_um,616000
