@@ -72,3 +72,4 @@ p18-final,sse_top,0154e6e,6_final (post-route round on p17's route),11.5,0,7.7,n
 so-top-eco,sse_top,0154e6e (p18),sign-off electrical and slack (both pass),18.1,0,0.5,,,,,signoff_top.rst
 p19-cts,sse_top,0154e6e + clock tree -max_sink_slew 70,4_cts,12.6,0,10.0,,,192080.1,111002,signoff_top.rst
 p19-final,sse_top,0154e6e + clock tree -max_sink_slew 70,6_final (flat setup -16.2),9.2,0,4.7,none reported,0,234988.7,339289,signoff_top.rst
+top-levels,sse_top,8b2b639 (layout p17),sign-off levels check alone (pass),,,,,,,,signoff_top.rst
