@@ -67,7 +67,7 @@ p16-cts,sse_top,9fbd7b2,4_cts,12.3,0,5.0,,,192149.7,112247,top_timing_closure.rs
 p16-final,sse_top,9fbd7b2,6_final,5.9,0,5.7,none reported,0,234988.7,335526,top_timing_closure.rst
 so-tile1,sse_tile,3daadb8,whole sign-off (fails structure: 11 unread inputs),18.6,0,4.3,,0,19337.6,,signoff_tile.rst
 so-tile2,sse_tile,106d1a2 (layout of 3daadb8),whole sign-off (SIGNOFF PASS),18.6,0,4.3,,0,19337.6,,signoff_tile.rst
-so-top2,sse_top,0d7700f (p17),whole sign-off (fails electrical clocks ir; see record),,,,,,,,signoff_top.rst
+so-top2,sse_top,0d7700f (p17),whole sign-off (SIGNOFF FAIL: electrical clocks ir; setup and hold pass),,,,,,,,signoff_top.rst
 p18-final,sse_top,0154e6e,6_final (post-route round on p17's route),11.5,0,7.7,none reported,0,234988.7,336330,signoff_top.rst
 so-top-eco,sse_top,0154e6e (p18),sign-off electrical and slack (both pass),18.1,0,0.5,,,,,signoff_top.rst
 p19-cts,sse_top,0154e6e + clock tree -max_sink_slew 70,4_cts,12.6,0,10.0,,,192080.1,111002,signoff_top.rst

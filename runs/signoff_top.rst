@@ -3,8 +3,7 @@ Sign-off of the top
 
 Run ``so-top2``: ``signoff run signoff/sse_top.toml -j 4 --record`` on the top built by ``make
 THREADS=8 final-top gds-top`` from commit 0d7700f (build ``p17``), with the tile of ``so-tile2``. It ran
-beside other runs. A first attempt (``so-top1``) was ended by the machine's out-of-memory killer
-after about 12 minutes, while the tile's run went alongside it, and gave no verdict.
+beside other runs.
 
 Misses
 ------
@@ -29,18 +28,14 @@ Misses
   top's 2%, with each tile drawing the 30.43 mW of its own run, and supplies on the top's M9 pin shapes.
   The cause was not traced in this run; it is listed.
 
-Not finished
-------------
+Verdict
+-------
 
-The DRC deck runs window by window at this size: 190 of the top's 512 windows were done after 72
-minutes, at about 2.6 windows a minute beside other runs, so the run was still in its ``drc`` check,
-with ``goals`` and ``record`` not yet printed, when this record was written. Its DRC verdict is
-therefore missing, and the top has no whole-run verdict yet. ``mutants`` is open at 23 of 30, as in
-every CI run, and ``goals`` fails on the snapshot rate in every bench run (both listed). ``levels`` was run
-alone (``signoff run --only levels``, run ``top-levels``) after the tile's passing run and passes.
-The next whole run at the top should leave room for about three hours, or give the deck more cores.
-
-Everything else that ran passed; the lines below are the run's own, as far as it had come.
+**SIGNOFF FAIL**: 24 checks passed; ``ir``, ``clocks`` and ``electrical`` failed; ``mutants`` (23 of 30)
+and ``goals`` (9 cycles a snapshot against 5) are open, as listed. The run took 143 minutes beside
+other runs, most of it in the DRC deck, which ran on 512 of the die's 2,560 windows and passed. The
+``levels`` check passed on the tile's passing run. A first attempt (``so-top1``) was ended by the
+machine's out-of-memory killer after about 12 minutes, while the tile's run went alongside it.
 
 Lines from the run
 ------------------
@@ -112,3 +107,13 @@ Lines from the run
           note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
   OPEN  mutants      1 of 2 items passed, 5855 s
           fail all: 76.667 % (at least 85), 23 of 30 caught (0 others proved equivalent); see /var/cache/kiskadee/build/signoff/sse_top/mutants/mutants.csv [open: 23 of 30 of the all-modules draw caught (26 needed) and 17 of 20 control passes, the same in four runs; each of the ten survivors was traced by hand and changes no port in functional operation (tests/bench/README.rst gives the reason for each), and the checker's prover does not finish on any at this size, so none is proved equivalent]
+  PASS  drc          3 of 3 items passed, 8595 s
+          note: black boxes with no layout, taken as their LEF pins: fakeram7_128x64, fakeram7_256x256, fakeram_256x64
+          note: the deck ran on 512 of the die's 2560 windows; --seed draws others
+          note: 390083 markers lie in 17 rules that stock blocks break too, and are not judged
+  PASS  levels       1 of 1 items passed, 0 s
+  OPEN  goals        0 of 1 items passed, 0 s
+          fail bench_qr_cycles_per_snapshot: 9 (at most 5) [open: 9.0 cycles a snapshot against 5.0: TILE_ENGINES is 2 because four engines synthesized to 117,027 cells a tile (runs/tile_first_synthesis.rst); the QR sustains one snapshot a 9-cycle frame]
+  N/A   faults       no [[fault]] is listed for this run
+  N/A   record       25 figures were written to runs/signoff.csv, not compared
+  SIGNOFF FAIL sse_top (not signed off): 24 passed; failed: ir, clocks, electrical; open: mutants, goals; not applicable: frozen, antenna, rebuilt, faults, record
