@@ -73,7 +73,7 @@ $(TOP)/synth.v: $(call stamp,top_synth,$(TOP_RTL) tools/synth.tcl tools/tools.mk
 # top layout
 floorplan-top: $(TOP)/2_floorplan.odb
 $(TOP)/2_floorplan.odb: $(TOP)/synth.v $(TILE)/sse_tile.lef $(TILE)/sse_tile_slow.lib $(TILE)/sse_tile_typical.lib $(TILE)/sse_tile_fast.lib \
-    $(TILE)/scan_chains.txt $(call stamp,top_floorplan,$(FLOW_LIB) flow/sse_top/setup.tcl flow/sse_top/floorplan.tcl flow/sse_top/power.tcl constraints/sse_top.sdc)
+    $(TILE)/scan_chains.txt $(call stamp,top_floorplan,$(FLOW_LIB) flow/sse_top/setup.tcl flow/sse_top/floorplan.tcl flow/sse_top/power.tcl flow/lib/bumps.tcl constraints/sse_top.sdc)
 	$(call layout,sse_top,flow/sse_top/floorplan.tcl,$(TOP)/floorplan.log)
 
 place-top: $(TOP)/3_place.odb
@@ -81,7 +81,7 @@ $(TOP)/3_place.odb: $(TOP)/2_floorplan.odb $(call stamp,top_place,$(FLOW_LIB) fl
 	$(call layout,sse_top,flow/sse_top/place.tcl,$(TOP)/place.log)
 
 cts-top: $(TOP)/4_cts.odb
-$(TOP)/4_cts.odb: $(TOP)/3_place.odb $(call stamp,top_cts,$(FLOW_LIB) flow/sse_top/setup.tcl flow/sse_top/clock.tcl)
+$(TOP)/4_cts.odb: $(TOP)/3_place.odb $(call stamp,top_cts,$(FLOW_LIB) flow/lib/port_clocks.tcl flow/sse_top/setup.tcl flow/sse_top/clock.tcl)
 	$(call layout,sse_top,flow/sse_top/clock.tcl,$(TOP)/clock.log)
 
 route-top: $(TOP)/5_route.odb
@@ -133,14 +133,20 @@ unit: engine-unit
 model:
 	python3 -m model.accuracy
 
-# every level from a clean checkout to GDS, the whole sign-off at each level, tile first, and the project's
-# own checks; every step runs, and the target fails if any of them failed
+# every level from a clean checkout to GDS, the whole sign-off at each level and the project's own checks;
+# every step runs, and the target fails if any of them failed. The power simulation runs beside the tile's
+# sign-off, since the top's run alone peaks near 30 GB.
 OWN_CHECKS := scan-shift reset-x flat-timing clock-check cell-check
+SIGNOFF_ARGS ?= -j 6
 signoff:
 	$(MAKE) final-tile views-tile gds-tile final-top gds-top
 	status=0; \
-	signoff run signoff/sse_tile.toml --out build/signoff/sse_tile || status=1; \
-	signoff run signoff/sse_top.toml --out build/signoff/sse_top || status=1; \
+	signoff run signoff/sse_tile.toml $(SIGNOFF_ARGS) --out build/signoff/sse_tile > build/signoff_tile.log 2>&1 & \
+	tile=$$!; \
+	$(MAKE) power || status=1; \
+	wait $$tile || status=1; \
+	cat build/signoff_tile.log; \
+	signoff run signoff/sse_top.toml $(SIGNOFF_ARGS) --out build/signoff/sse_top || status=1; \
 	for check in $(OWN_CHECKS); do $(MAKE) $$check || status=1; done; \
 	exit $$status
 

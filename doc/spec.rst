@@ -652,8 +652,9 @@ Leaf clusters hold at most 20 flops within 20 um, since the buffer banks'
 capture flops stand packed in the banks' pin bands and larger clusters there
 exceeded the 60 ps clock slew limit after routing. After the tree is built, each
 port flop more than 15 ps from the mean arrival is moved to the nearest leaf of
-its own clock gate that arrives within 8 ps of it, because sign-off holds every
-register on a port path within 5% of the period of the mean. The top's timing
+its own clock gate that arrives within 12 ps of it, with at most six registers
+added to a leaf, because sign-off holds every register on a port path within 5%
+of the period of the mean. The top's timing
 repairs keep 10 ps of setup and hold margin, the bound that the project's clock
 check sets between the two mean arrivals.
 

@@ -106,10 +106,11 @@ proc clock_iterm {inst} {
   return [expr {$iterm eq "NULL" ? "" : $iterm}]
 }
 
-# Moves each port register (reached from a port through at most $depth repeaters) whose clock arrives more than $spread ps from the mean over all registers to
-# the nearest leaf net of the same clock gate whose registers arrive within $aim ps of the mean, and no
-# farther than $reach um. Returns the number of registers moved.
-proc balance_port_registers {patterns depth scene spread aim reach} {
+# Moves each port register (reached from a port through at most $depth repeaters) whose clock arrives more
+# than $spread ps from the mean over all registers to the nearest leaf net of the same clock gate whose
+# registers arrive within $aim ps of the mean, no farther than $reach um, and with fewer than $extra
+# registers taken already. Returns the number of registers moved.
+proc balance_port_registers {patterns depth scene spread aim reach extra} {
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   set arrivals [dict create]
   set leaves [dict create]
@@ -132,8 +133,7 @@ proc balance_port_registers {patterns depth scene spread aim reach} {
   set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
   puts [format "port clocks: mean arrival %.1f ps over %d registers" $mean [llength $times]]
 
-  # leaf nets near the mean, with their clock gate and the middle of their registers; each takes at most
-  # four more registers, so that its slew stays near the tree's own
+  # leaf nets near the mean, with their clock gate and the middle of their registers
   set targets {}
   set room [dict create]
   set leaves_count [dict create]
@@ -179,7 +179,7 @@ proc balance_port_registers {patterns depth scene spread aim reach} {
     foreach target $targets {
       lassign $target net net_root net_x net_y
       set distance [expr {abs($net_x - $x) + abs($net_y - $y)}]
-      if {$net_root eq $root && $distance < $best_distance && [dict get $room [$net getName]] < [dict get $leaves_count [$net getName]] + 4} {
+      if {$net_root eq $root && $distance < $best_distance && [dict get $room [$net getName]] < [dict get $leaves_count [$net getName]] + $extra} {
         set best $net
         set best_distance $distance
       }

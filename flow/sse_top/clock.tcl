@@ -22,10 +22,12 @@ estimate_parasitics -placement
 
 # sign-off holds each register on a port path within 5% of the period (35 ps) of the mean arrival at every
 # corner; the leaf clusters left an input flop 47 ps late at SS (run p21), so port registers more than
-# 15 ps off move to the nearest leaf of their own clock gate that arrives within 8 ps of the mean
+# 15 ps off move to the nearest leaf of their own clock gate that arrives within 12 ps of the mean.
+# With 8 ps and four registers a leaf, the fifth late flop of one cluster found no leaf with room (p26).
+# Six more registers keep a leaf of 20 flops well inside the 60 ps slew limit.
 source flow/lib/port_clocks.tcl
 set port_patterns {snap_in_* snap_in_ready res_out_* res_out_ready}
-if {[balance_port_registers $port_patterns 4 slow 15.0 8.0 60.0] > 0} {
+if {[balance_port_registers $port_patterns 4 slow 15.0 12.0 60.0 6] > 0} {
   estimate_parasitics -placement
 }
 # flat timing across both levels refers the port budgets to a flop inside a tile, and there the input
