@@ -639,7 +639,7 @@ Clock tree
 The clock pin stands at the middle of the south edge. The tree's trunk runs from
 it north into the spine and splits east and west, with leaf buffers of BUFx12f,
 BUFx6f and BUFx4 in LVT. Each tile's root gate stands in the spine beside the
-tile's clock pin (3 to 9 um from it in run ``p23``), so
+tile's clock pin (3 to 9 um from it in build ``p23``), so
 the wire from the gate into the tile is short. The spine groups' root gates are
 placed with their loads. The tree builder takes each
 tile clock pin's insertion from the tile's Liberty view, the clock tree paths
@@ -658,7 +658,7 @@ of the period of the mean. The top's timing
 repairs keep 10 ps of setup and hold margin, the bound that the project's clock
 check sets between the two mean arrivals.
 
-.. list-table:: Measured clock tree, flat timing of both levels at SS (run ``p23``)
+.. list-table:: Measured clock tree, flat timing of both levels at SS (build ``p27``, commit 6f73a88)
    :header-rows: 1
    :widths: 60 20 20
 
@@ -666,22 +666,22 @@ check sets between the two mean arrivals.
      - Measured
      - Limit
    * - Block clock pin to any flop, latest
-     - 631.0 ps
+     - 593.0 ps (631.4 ps late arrival)
      - 650 ps
    * - Skew over all 132,752 flops on ``clk``
-     - 116.0 ps
+     - 99.7 ps
      - 120 ps
    * - Block clock pin to a tile clock pin
-     - 289.5 to 325.0 ps
+     - 266.5 to 319.8 ps
      - 350 ps
    * - Tile clock pin to a tile flop
-     - 226.5 to 254.9 ps, mean 236.5 ps
+     - 226.2 to 254.9 ps, mean 236.3 ps
      - 300 ps
    * - Mean arrival, top's registers and whole block
-     - 539.4 and 545.0 ps
+     - 537.4 and 532.9 ps
      - 10 ps apart
    * - SRAM clock pins
-     - 532.6 to 583.6 ps
+     - 529.3 to 548.1 ps
      -
 
 Arrivals are the midpoint of the early and late arrival with the 5% derates,

@@ -97,3 +97,5 @@ so-top5,sse_top,26b4e6d (p25),whole sign-off (FAIL: ir 2.26% / 2.30%; clocks and
 p26-final,sse_top,0627888 (trial build),6_final (drop 1.53% / 1.67% by make drop-top; flat +1.9 / +6.0; skew 103.1),16.5,0,2.3,none reported,0,234988.7,334905,top_power_grid.rst
 p26-timing,sse_top,0627888 (trial build),sign-off slack and electrical pass,,,,,,,,top_power_grid.rst
 p26-clocks,sse_top,0627888 (trial build),sign-off clocks: port skew 47.2 ps at SS on u_snap_in.beat_data[30]; slew passes,,,,,,,,top_clock_tree.rst
+p27-final,sse_top,6f73a88 (trial build),6_final (all five late input flops moved; flat +1.9 / +6.0; skew 99.7),14.2,0,9.4,none reported,0,234988.7,334641,top_clock_tree.rst
+p27-timing,sse_top,6f73a88 (trial build),"sign-off slack, electrical and clocks pass (port skew 21.7 ps at SS, slew 45.7 ps)",6.6,,9.3,,,,,top_clock_tree.rst

@@ -114,3 +114,47 @@ at most four more registers::
 
 The miss is listed in ``signoff/pending``. The step needs more room where the late flops come in a
 group: a larger reach or more registers a leaf, or a leaf buffer of its own for the group.
+
+Port flops of ``p27``
+---------------------
+
+Commit 6f73a88 widens the step: a port flop may move to a leaf of its gate that arrives within 12 ps of
+the mean, and a leaf may take up to six more registers. A leaf of 20 flops with six more stays well
+inside the 60 ps slew limit, and a flop moved there still arrives well inside 35 ps of the mean. On
+``p27`` all five late flops went to the same leaf::
+
+  port clocks: u_snap_in.beat_data\[30\]$_DFFE_PP_ at +49.6 ps to clknet_leaf_69__021235_, 9.0 um away
+
+Sign-off's clocks, slack and electrical checks on ``p27`` (run ``p27-timing``) then pass every measured
+item; the only failure was the pending row of ``p26``, which the same commit removes::
+
+  port_skew/func/SS/clk  0.021733 ns (at most 0.03545), u_snap_in.beat_data[27]$_DFFE_PP_/CLK at 0.5637, mean 0.542; 0 of 301 port registers over
+  slew/func/TT           45.737 ps (at most 60), u_snap_buf.g_bank[0].u_hi.read_data[113]$_DFFE_PP_/CLK; 0 of 18133 pins over
+
+.. list-table:: Port flops and the tree, ``p26`` against ``p27``
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Figure
+     - ``p26`` (0627888)
+     - ``p27`` (6f73a88)
+   * - port skew at SS / TT / FF (sign-off)
+     - **47.2** / **40.6** / **37.8** ps
+     - 21.7 / 15.5 / 15.7 ps
+   * - clock slew at TT (sign-off)
+     - passes
+     - 45.7 ps
+   * - setup / hold slack (sign-off)
+     - +7.4 / +3.9 ps
+     - +6.6 / +9.3 ps
+   * - flow's final setup / hold
+     - +16.5 / +2.3 ps
+     - +14.2 / +9.4 ps
+   * - flat setup / hold (own script)
+     - +1.9 / +6.0 ps
+     - +1.9 / +6.0 ps
+   * - insertion (late), skew, means apart (own script)
+     - 599.3 ps, 103.1 ps, 4.3 ps
+     - 593.0 (631.4) ps, 99.7 ps, 4.5 ps
+
+The clean-checkout build of the same commit gave a top DEF identical to ``p27``.
