@@ -92,10 +92,10 @@ Review of the plan
        sized from an early drop run with estimated currents.
      - Early drop run of the tile (0.55% at a guessed 25% activity, before
        its M6 straps were doubled). Sign-off drop at full load: tile 0.28%
-       (passes, ``so-tile3``); top 2.26% on VDD and 2.30% on VSS with the
-       bump-fed M8 and M9 meshes (``so-top5``), and 1.53% and 1.67% in the
-       same analysis once M7 runs dense over the tiles (``p26``, not yet a
-       whole sign-off run) (``runs/top_power_grid.rst``)
+       (passes, ``so-tile3`` and ``so-tile4``); top 2.26% on VDD and 2.30%
+       on VSS with the bump-fed M8 and M9 meshes (``so-top5``), then 1.54%
+       and 1.68% with M7 dense over the tiles (passes, ``so-top6``)
+       (``runs/top_power_grid.rst``)
    * - 8
      - Two vectoring micro-rotations in series in one cycle take about 650 to
        850 ps in RVT at SS, more than the period less uncertainty and derate.

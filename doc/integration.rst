@@ -188,34 +188,34 @@ tree must allow for.
      - Run
    * - ``clk`` period
      - 709 ps at SS, 0.63 V, 100 C, and 10 ns in ``shift``
-     - slack of the top: setup +18.1 ps, hold +0.5 ps. Tile: +18.6 ps,
+     - slack of the top: setup +6.6 ps, hold +9.3 ps. Tile: +18.6 ps,
        +4.3 ps
-     - ``so-top-eco`` (build ``p18``), ``so-tile2``
+     - ``so-top6``, ``so-tile4``
    * - ``ring_clk`` period
      - 10 ns
      -
      -
    * - Insertion from the ``clk`` pin to any flop
      - at most 650 ps
-     - 595.3 ps
-     - ``p18``
+     - 593.0 ps
+     - ``p27``
    * - Skew over all flops on ``clk``
      - at most 120 ps
-     - 86.1 ps
-     - ``p18``
+     - 99.7 ps
+     - ``p27``
    * - ``clk`` pin to a tile's clock pin, root gate included
      - at most 350 ps
-     - at most 340.5 ps
-     - ``p18``
+     - 266.5 to 319.8 ps
+     - ``p27``
    * - Clock slew at register clock pins, TT
      - at most 60 ps
-     - top 76.4 ps on 156 of 18,133 pins (open), tile 37.8 ps
-     - ``so-top2``, ``so-tile2``
+     - top 45.7 ps, tile 37.8 ps
+     - ``so-top6``, ``so-tile4``
 
 The constraints add 21 ps of setup and 8 ps of hold uncertainty to both clocks
 and derate cell and wire delays by 5% either way (10% for the SRAMs, whose
 views are typical only). Flat timing of the whole block with every tile's own
-netlist gives setup +1.9 ps and hold +1.5 ps (build ``p18``).
+netlist gives setup +1.9 ps and hold +6.0 ps (build ``p27``).
 
 The port budgets are set in the constraints. An input's budget is the time the
 driving neighbour may take after the clock edge, and an output's budget is the

@@ -1276,9 +1276,14 @@ Power grid
      - 5.4
    * - top
      - M7
-     - straps over the tiles and the spine
+     - straps in the spine
      - 0.544
      - 10.8
+   * - top
+     - M7
+     - straps over the tiles, at the pitch of the tiles' M6 supply pins
+     - 0.544
+     - 2.7
    * - top
      - M8
      - mesh under the bumps, VDD and VSS alternating
@@ -1296,11 +1301,11 @@ tiles. Each covers 32% of the area a net, and 2 um is the widest strap that the
 kit allows on these layers. The first VDD strap of each mesh stands a quarter
 of the mesh pitch below the first bump, so every pad covers two straps of its
 own net on each layer. A bump feeds its net along those M9 straps, and sign-off
-takes one feed point every 2 um along each of them under the pad. M7 runs every
-10.8 um a net, so no M7 segment is longer than 6.25 um to an M8 strap of its
-net, and M7 meets each M6 supply strap of the tiles with a via array at every
-crossing. The SRAMs connect through their M4 supply pins to M5 straps run over
-them.
+takes one feed point every 2 um along each of them under the pad. Over the
+tiles M7 runs every 2.7 um a net, the pitch of the tiles' M6 supply pins, with a
+via array at every crossing with M6 and with M8. In the spine, where the top
+routes signals on M7, it runs every 10.8 um a net. The SRAMs connect through
+their M4 supply pins to M5 straps run over them.
 
 The mesh was chosen from a trace of the drop of the first grid, whose M8 tied
 bump columns of one net 100 um apart and reached 2.69% and 3.05% at half of
@@ -1308,7 +1313,51 @@ full load, and from drop runs on the floorplan database with each tile at its
 full-load power (``make drop-top``). The tiles are dense because the adders of
 all engines toggle each cycle, and the vias from the M5 and M6 straps down to
 the rails compete with the tile's routing on those layers, so the tile's M6
-straps run at the 2.7 um pitch of its M5 straps.
+straps run at the 2.7 um pitch of its M5 straps. With M7 at 10.8 um over the
+tiles the top read 2.26% and 2.30%, and the current then spread from the M8
+mesh into the tiles' M6 pins through too few vias, so M7 over the tiles runs at
+the tiles' own pitch.
+
+Measured power and drop
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The figures below come from the clean-checkout build of commit 6f73a88, from
+sign-off at the typical corner and from ``make power`` (testbench activity on
+the final netlists of both levels, at the typical corner). Every figure that
+includes SRAM power is an estimate.
+
+.. list-table:: Power and static drop (runs ``so-tile4``, ``so-top6`` and ``pw-p27``)
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Figure
+     - Measured
+     - Limit
+   * - Standard cells at full load, the workload's steady-state window
+     - 505.4 mW (tiles 463.3, top 42.1)
+     -
+   * - SRAMs at full load, 12 enabled and 2 disabled (estimate)
+     - 16.1 mW by each macro's enabled share of the window
+     -
+   * - Idle standard-cell power
+     - 15.5 mW, 3.1% of full load
+     - 15%
+   * - Standard-cell power at a quarter of the snapshot rate
+     - 160.7 mW, 31.8% of full load
+     - 40%
+   * - SRAMs enabled while idle
+     - none
+     - none
+   * - Power priced by sign-off's drop analysis (estimate)
+     - tile 56.96 mW; top 601.1 mW
+     -
+   * - Static drop at full load, VDD / VSS
+     - tile 0.28% / 0.24%; top 1.54% / 1.68%
+     - 0.4%; 2.0%
+
+Sign-off prices each enabled buffer macro at 11.9 mW and each park macro at
+6.9 mW, its Liberty power with the stated 8 and 3 mW added, so its top figure
+and the drop include about 47 mW more SRAM power than the stated values give.
 
 Test
 ----

@@ -283,3 +283,46 @@ macro's figure by the share of the window in which it is enabled (16.15 mW at fu
 power check instead takes the twelve buffer and park macros as enabled throughout and the vector store
 as disabled (56.6 mW), as its limits state. Neither figure includes glitches, and the SRAM figures are
 estimates that rest on the stated values, since the SRAM views are typical-only models.
+
+Release measurement
+-------------------
+
+``make power`` as a step of ``make signoff`` on a clean checkout of commit 6f73a88 (build ``p27``, 8
+threads, beside the tile's sign-off run), run ``pw-p27``. The windows are those of ``pw-p23``.
+
+.. list-table:: Power at the typical corner, in mW, run ``pw-p27``
+   :header-rows: 1
+   :widths: 16 12 12 12 14 14 10
+
+   * - Run
+     - Top cells
+     - Tile cells
+     - All cells
+     - SRAMs (est.)
+     - Total (est.)
+     - Share
+   * - ``idle``
+     - 13.39
+     - 2.12
+     - 15.51
+     - 6.20
+     - 21.71
+     - 3.1%
+   * - ``quarter``
+     - 22.84
+     - 137.86
+     - 160.70
+     - 8.69
+     - 169.39
+     - 31.8%
+   * - ``workload``
+     - 42.12
+     - 463.26
+     - 505.38
+     - 16.15
+     - 521.53
+     - 100%
+
+The check passed: no SRAM is enabled in the idle window, every pin of both levels took its activity from
+the simulation, and both budgets are met. The top's cells draw 1.0 mW less at full load than in
+``pw-p23``, after the M7 grid and the later clock and repair changes; the tiles are unchanged.

@@ -99,3 +99,7 @@ p26-timing,sse_top,0627888 (trial build),sign-off slack and electrical pass,,,,,
 p26-clocks,sse_top,0627888 (trial build),sign-off clocks: port skew 47.2 ps at SS on u_snap_in.beat_data[30]; slew passes,,,,,,,,top_clock_tree.rst
 p27-final,sse_top,6f73a88 (trial build),6_final (all five late input flops moved; flat +1.9 / +6.0; skew 99.7),14.2,0,9.4,none reported,0,234988.7,334641,top_clock_tree.rst
 p27-timing,sse_top,6f73a88 (trial build),"sign-off slack, electrical and clocks pass (port skew 21.7 ps at SS, slew 45.7 ps)",6.6,,9.3,,,,,top_clock_tree.rst
+so-tile4,sse_tile,6f73a88 (clean checkout),whole sign-off in make signoff (SIGNOFF PASS),18.6,0,4.3,,,19945.8,93957,signoff_tile.rst
+so-top6,sse_top,6f73a88 (clean checkout; layout = p27),whole sign-off in make signoff (SIGNOFF PASS; drop 1.54% / 1.68%; port skew 21.7 ps),6.6,0,9.3,,,249249.5,334641,signoff_top.rst
+pw-p27,sse_top,6f73a88 (clean checkout),make power in make signoff (idle 3.1% and quarter 31.8% of 505.4 mW cells; 521.5 mW with SRAMs estimated),,,,,,,,power_first.rst
+ho-p27,both,6f73a88 (clean checkout),make handoff (14 of 14 read-back checks pass),,,,,,,,

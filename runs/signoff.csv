@@ -35,16 +35,16 @@ sse_top,bench_quarter_end_ns,15511.9
 sse_top,bench_quarter_start_ns,9386.1
 sse_top,bench_workload_end_ns,5229.9
 sse_top,bench_workload_start_ns,3698.5
-sse_top,cell_area_um2,16182.1
+sse_top,cell_area_um2,15849.4
 sse_top,core_area_um2,79444.5
 sse_top,die_area_um2,249250
 sse_top,excepted_endpoints,424
 sse_top,exceptions,10
-sse_top,hold_slack_ns,0.008557
+sse_top,hold_slack_ns,0.009341
 sse_top,max_delays_ns,0.709
 sse_top,period_ns,0.709
-sse_top,power_mw,602.094
-sse_top,setup_slack_ns,0.012164
+sse_top,power_mw,601.118
+sse_top,setup_slack_ns,0.006636
 sse_top,synth_cells,79178
 sse_top,timed_endpoints,83674
-sse_top,wire_length_um,1.93848e+06
+sse_top,wire_length_um,1.88625e+06

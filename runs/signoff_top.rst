@@ -1,6 +1,125 @@
 Sign-off of the top
 ===================
 
+Run ``so-top6``: the top's step of ``make signoff SIGNOFF_ARGS="-j 6 --record"`` on a clean checkout of
+commit 6f73a88, with an empty ``build/``. The same command built both levels to GDS and ran the tile's
+sign-off (``so-tile4``), the power measurement and, after the top's run, the project's own checks; all
+of it took 98 minutes with ``make handoff``. The top's layout is the trial build ``p27``, whose DEF it
+equals byte for byte.
+
+Verdict: **SIGNOFF PASS** (29 checks passed; frozen, antenna, rebuilt, faults and record have nothing to
+judge). ``signoff/pending`` is empty.
+
+The two misses of the runs before are closed. The static drop reads 1.54% on VDD and 1.68% on VSS at
+``u_tile5``, against 2.26% and 2.30% in ``so-top5``, with M7 every 2.7 um a net over the tiles
+(``runs/top_power_grid.rst``). The port skew at SS is 21.7 ps on ``u_snap_in.beat_data[27]``, against
+35.45 ps, once the clock stage has room for every late input flop (``runs/top_clock_tree.rst``). DRC of
+the denser M7 straps and their vias passes on the deck's 512 windows.
+
+At a release the main bench alone binds the mutants check, and there it catches 23 of 30 (76.7%) of the
+all-modules draw against 85%. The four mutants that only the extra bench catches change which clock
+gates open and nothing at the ports, and the run states that it did not try survivors for differences
+that no output uses, since the design is too large. ``signoff run --release`` at this level therefore
+fails on that check (run ``so-top6-release``).
+
+.. list-table:: Main figures, ``so-top5`` against ``so-top6``
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - ``so-top5`` (26b4e6d)
+     - ``so-top6`` (6f73a88)
+     - Bar
+   * - setup slack, func, SS / TT / FF
+     - +12.2 ps at SS
+     - +6.6 / +107.0 / +153.9 ps
+     - at least 0
+   * - hold slack, func, SS / TT / FF
+     - +8.6 ps
+     - +17.3 / +13.9 / +9.3 ps
+     - at least 0
+   * - clock slew at TT
+     - 43.9 ps
+     - 45.7 ps
+     - 60 ps
+   * - port skew, SS / TT / FF
+     - 15.4 ps at SS
+     - 21.7 / 15.5 / 15.7 ps
+     - 35.45 ps
+   * - static drop, VDD / VSS
+     - **2.26% / 2.30%**
+     - 1.54% / 1.68%
+     - 2.0%
+   * - power in the drop analysis (TT, SRAMs estimated)
+     - 602.1 mW
+     - 601.1 mW
+     -
+   * - mutants, all / control
+     - 27 of 30, 17 of 20
+     - 27 of 30, 17 of 20 (23 of 30 by the main bench)
+     - 85%, 70%
+   * - coverage, lines / branches
+     - 99.52% / 99.23%
+     - 99.52% / 99.23%
+     - 90%
+   * - DRC windows, LVS
+     - pass
+     - pass
+     -
+
+Lines from the run
+------------------
+
+::
+
+  signoff 1.6d: sse_top (block, asap7)
+  N/A   rebuilt      no [[rebuilt]] view is listed
+  N/A   frozen       the configuration freezes nothing
+  PASS  lock         2 of 2 items passed, 0 s
+  N/A   antenna      the kit has no antenna rules
+  PASS  size         2 of 2 items passed, 49 s
+  PASS  placement    4 of 4 items passed, 52 s
+  PASS  design       14 of 14 items passed, 66 s
+  PASS  structure    6 of 6 items passed, 66 s
+  PASS  grid         7 of 7 items passed, 117 s
+  PASS  equiv        6 of 6 items passed, 386 s
+  PASS  bench        15 of 15 items passed, 506 s
+  PASS  crossings    7 of 7 items passed, 513 s
+  PASS  electrical   13 of 13 items passed, 653 s
+  PASS  parasitics   3 of 3 items passed, 653 s
+  PASS  slack        42 of 42 items passed, 658 s
+  PASS  corners      11 of 11 items passed, 661 s
+  PASS  coverage     3 of 3 items passed, 726 s
+  PASS  lvs          7 of 7 items passed, 836 s
+  PASS  exceptions   3 of 3 items passed, 1109 s
+  PASS  constrained  19 of 19 items passed, 1110 s
+  PASS  clocks       16 of 16 items passed, 1110 s
+  PASS  sdc          21 of 21 items passed, 1110 s
+  PASS  macros       19 of 19 items passed, 1199 s
+  PASS  rtl          7 of 7 items passed, 1401 s
+  PASS  gatesim      22 of 22 items passed, 1467 s
+  PASS  power        4 of 4 items passed, 1585 s
+          note: each sse_tile counts with the 56.96 mW of its own run
+          note: the power of fakeram_256x64, fakeram7_256x256, fakeram7_128x64 is only what Liberty and power.macro_mw state, if anything, so power and IR drop are estimates
+  PASS  routing      6 of 6 items passed, 1671 s
+  PASS  ir           2 of 2 items passed, 1848 s
+          note: static, with ideal supplies: VDD at the 936 points of power.sources; VSS at the 936 points of power.sources
+  PASS  mutants      2 of 2 items passed, 2620 s
+          note: survivors were not tried for differences that no output uses: the design is too large
+          note: all: 76.7% by the design's own bench alone, which is what binds at a release
+          note: control: 85.0% by the design's own bench alone, which is what binds at a release
+  PASS  drc          3 of 3 items passed, 3514 s
+          note: the deck ran on 512 of the die's 2560 windows; --seed draws others
+          note: 427591 markers lie in 17 rules that stock blocks break too, and are not judged
+  PASS  levels       1 of 1 items passed, 0 s
+  PASS  goals        2 of 2 items passed, 0 s
+  N/A   faults       no [[fault]] is listed for this run
+  N/A   record       25 figures were written to runs/signoff.csv, not compared
+  SIGNOFF PASS sse_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Earlier run ``so-top5``
+-----------------------
+
 Run ``so-top5``: ``signoff run signoff/sse_top.toml -j 6 --record`` on build ``p25`` of commit 26b4e6d
 (``make THREADS=8 final-top gds-top``), with the tile of ``so-tile3``, the limits of commit 5b677f9
 (full load over the workload's steady-state window) and the bump feed points of commit 9f6d571. Two
@@ -44,8 +163,8 @@ electrical checks (``p26-timing``), but no whole run has been made on it.
      - pass
      -
 
-Lines from the run
-------------------
+Lines from ``so-top5``
+~~~~~~~~~~~~~~~~~~~~~~
 
 ::
 

@@ -113,5 +113,32 @@ at every M6 and every M8 crossing. The core grid's M7 stays at 10.8 um in the sp
 signals on M7. ``make drop-top`` on the routed trial layout ``p26`` reads 1.53% on VDD and 1.67% on VSS
 with sign-off's powers of ``so-top5``, inside the top's 2.0%.
 
-.. image:: drop_p26_vdd.png
-   :alt: drop map of p26, VDD, full colour at 3%
+Sign-off's whole run ``so-top6`` on the clean-checkout build of commit 6f73a88 (the layout of ``p27``,
+whose grid equals ``p26``'s) confirms it::
+
+  PASS  ir           2 of 2 items passed, 1848 s
+  drop/VDD: 1.5359 % (at most 2), 10.8 mV at u_tile5 (398.142, 66.237)
+  drop/VSS: 1.6759 % (at most 2), 11.7 mV at u_tile5 (398.142, 65.853)
+
+With the tile's own 0.28% and 0.24% (``so-tile3``, ``so-tile4``) the block's drop is at most 1.92% at
+full load, 2.4% at 1.25 times full load, against 3%.
+
+.. list-table:: Static drop at full load, top level, sign-off
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Run, grid
+     - VDD
+     - VSS
+   * - ``so-top2``, M8 and M9 at 10.8 um, whole-run power
+     - 2.69%
+     - 3.05%
+   * - ``so-top5``, bump meshes, M7 at 10.8 um
+     - 2.26%
+     - 2.30%
+   * - ``so-top6``, bump meshes, M7 at 2.7 um over the tiles
+     - 1.54%
+     - 1.68%
+
+.. image:: drop_so-top6_vdd.png
+   :alt: drop map of so-top6, VDD, full colour at 3%
