@@ -7,8 +7,15 @@ of commit 6f73a88, run beside the power measurement. The tile's RTL, constraints
 
 Verdict: **SIGNOFF PASS** (27 checks passed; frozen, macros, antenna, rebuilt, levels, faults and record
 have nothing to judge). The tile has no extra bench, so its mutants and coverage figures are those that
-bind at a release too; ``signoff run --release`` at this level is recorded below as
-``so-tile4-release``.
+bind at a release too.
+
+Run ``so-tile4-release``: ``signoff run signoff/sse_tile.toml -j 6 --release`` on the same build, after
+``make signoff``. Verdict: **SIGNOFF PASS** (28 checks passed). At a release the ``record`` check also
+compares the run's figures with ``runs/signoff.csv`` as ``so-tile4`` wrote them, and all 26 agree::
+
+  PASS  mutants      2 of 2 items passed, 1692 s
+  PASS  record       26 of 26 items passed, 0 s
+  SIGNOFF PASS sse_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
 
 Earlier run ``so-tile3``
 ------------------------

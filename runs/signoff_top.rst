@@ -19,8 +19,16 @@ the denser M7 straps and their vias passes on the deck's 512 windows.
 At a release the main bench alone binds the mutants check, and there it catches 23 of 30 (76.7%) of the
 all-modules draw against 85%. The four mutants that only the extra bench catches change which clock
 gates open and nothing at the ports, and the run states that it did not try survivors for differences
-that no output uses, since the design is too large. ``signoff run --release`` at this level therefore
-fails on that check (run ``so-top6-release``).
+that no output uses, since the design is too large. Run ``so-top6-release`` (``signoff run
+signoff/sse_top.toml -j 6 --release`` on the same build, after ``make signoff``) fails on that check
+alone; every other check passes, and the ``record`` check finds all 27 figures equal to those that
+``so-top6`` wrote to ``runs/signoff.csv``::
+
+  FAIL  mutants      1 of 2 items passed, 2346 s
+          fail all: 76.667 % (at least 85), 23 of 30 caught (0 others proved equivalent)
+  PASS  drc          3 of 3 items passed, 3346 s
+  PASS  record       27 of 27 items passed, 0 s
+  SIGNOFF FAIL sse_top (not signed off): 29 passed; failed: mutants; not applicable: frozen, antenna, rebuilt, faults
 
 .. list-table:: Main figures, ``so-top5`` against ``so-top6``
    :header-rows: 1
