@@ -105,3 +105,4 @@ pw-p27,sse_top,6f73a88 (clean checkout),make power in make signoff (idle 3.1% an
 ho-p27,both,6f73a88 (clean checkout),make handoff (14 of 14 read-back checks pass),,,,,,,,
 so-tile4-release,sse_tile,6f73a88 (clean checkout),signoff run --release (SIGNOFF PASS; record 26 of 26),18.6,0,4.3,,,19945.8,93957,signoff_tile.rst
 so-top6-release,sse_top,6f73a88 (clean checkout),signoff run --release (FAIL on mutants alone: 23 of 30 by the main bench; record 27 of 27),6.6,0,9.3,,,249249.5,334641,signoff_top.rst
+drc-seed2,sse_top,6f73a88 (trial build p27),sign-off drc on another draw of 512 windows (--seed 2): pass,,,,,,,,signoff_top.rst

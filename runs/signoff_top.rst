@@ -75,6 +75,11 @@ alone; every other check passes, and the ``record`` check finds all 27 figures e
      - pass
      -
 
+The DRC deck runs on a draw of 512 of the die's 2,560 windows. Run ``drc-seed2`` (``signoff run
+signoff/sse_top.toml -j 4 --only drc --seed 2`` on the trial build ``p27``, whose GDS is the same layout)
+drew another 512 and passed as well, with 423,716 markers in the 17 rules that stock blocks also break.
+How far the two draws overlap was not determined, and no run has covered every window.
+
 Lines from the run
 ------------------
 
