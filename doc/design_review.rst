@@ -206,9 +206,12 @@ Departures from the plan
        is then 9 cycles, and the QR sustains one snapshot every 9 cycles
        against the required 5.
      - high
-     - None at this size. The engine count is a package constant, and all
-       units take the frame from it. The 5.0 goal is listed as missed.
-     - ``workload`` and ``paced`` at the frame of the built engine count
+     - None at this size. The sign-off goal is 9.0, the frame at two engines.
+       The engine count is a package constant, which a build sets with
+       ``SSE_TILE_ENGINES``, and all units and the testbench take the frame
+       from it. At four engines the 1.0 RTL gives wrong result values.
+     - ``workload`` and ``paced`` at the frame of the built engine count; the
+       testbench at three and four engines (``runs/bench_engines.rst``)
    * - 16
      - A direction word reaches the first rotation stage 5 cycles after the
        vectoring engine's source register, one more than the architecture's

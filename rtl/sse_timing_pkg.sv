@@ -2,8 +2,12 @@ package sse_timing_pkg;
 
   import sse_pkg::*;
 
-  // sizing parameter of the tiles
+  // engines a tile, from the grade's build when it names one
+`ifdef SSE_TILE_ENGINES
+  localparam int TILE_ENGINES = `SSE_TILE_ENGINES;
+`else
   localparam int TILE_ENGINES = 2;
+`endif
 
   // engine latencies, counted from the issue cycle
   localparam int ENGINE_FACTOR_DELAY = 10;

@@ -3,9 +3,11 @@ module sse_tb;
   timeunit 1ns;
   timeprecision 1ps;
 
+  import sse_timing_pkg::TILE_ENGINES;
+
   // stream and case sizes
-  localparam int TILE_ENGINES = 2;
-  localparam int FRAME_CYCLES = (17 + TILE_ENGINES - 1) / TILE_ENGINES;
+  localparam int TILE_CELLS = 17;
+  localparam int FRAME_CYCLES = (TILE_CELLS + TILE_ENGINES - 1) / TILE_ENGINES;
   localparam int BEATS_PER_LINE = 120;
   localparam int LINES_PER_BANK = 8;
   localparam int SNAPSHOTS_PER_BANK = 240;
@@ -52,6 +54,7 @@ module sse_tb;
 
   // run limits
   localparam int ERROR_LIMIT = 10;
+  localparam int WATCHDOG_FRAMES = 2000;
   localparam int QUIET_CYCLES = 300;
   localparam int READY_TIMEOUT = 3000;
   localparam int IDLE_CYCLES = 2000;
@@ -132,6 +135,7 @@ module sse_tb;
   localparam int SOURCE_FULL = 0;
   localparam int SOURCE_PACED = 1;
   localparam int SOURCE_RANDOM = 2;
+  localparam int RESET_SPACING = 2 * FRAME_CYCLES + 2;
   int beat_accept_cycle [BEAT_MAX];
   realtime beat_accept_ns [BEAT_MAX];
   int beat_held_cycles [BEAT_MAX];
@@ -425,6 +429,12 @@ module sse_tb;
     end
   end
 
+  // Result time-outs allow for the QR of every bank of the case at the frame of the build, on top of
+  // a fixed share for the readout, the solves and the ring.
+  function automatic int qr_cycles(input int banks);
+    return banks * SNAPSHOTS_PER_BANK * FRAME_CYCLES;
+  endfunction
+
   task automatic wait_results(input int limit_cycles);
     int start_cycle;
     start_cycle = cycle;
@@ -593,7 +603,7 @@ module sse_tb;
     $display("FIGURE qr_startup_cycles %0d", beat_accept_cycle[bank_last_beat[2]] - beat_accept_cycle[0]);
     $display("FIGURE workload_start_ns %.1f", beat_accept_ns[bank_last_beat[2]]);
     $display("FIGURE workload_end_ns %.1f", beat_accept_ns[bank_last_beat[bank_total-1]]);
-    wait_results(20000);
+    wait_results(qr_cycles(bank_total) + 12000);
     $display("FIGURE qr_drain_cycles %0d", first_result_cycle - beat_accept_cycle[beat_total-1]);
   endtask
 
@@ -615,7 +625,7 @@ module sse_tb;
     for (int b = 1; b < bank_total; b++) held += bank_held_cycles(b);
     $display("FIGURE qr_paced_held_cycles %0d", held);
     check_figure("qr_paced_cycles_per_snapshot", cycles_per_snapshot(1), real'(FRAME_CYCLES));
-    wait_results(20000);
+    wait_results(qr_cycles(bank_total) + 14000);
   endtask
 
   // The source goes on into the next dwell at the same rate, so the bank period that ends with the
@@ -632,8 +642,9 @@ module sse_tb;
         send_beats(0, beat_total, SOURCE_PACED, 4 * FRAME_CYCLES);
         send_beats(0, beat_total, SOURCE_PACED, 4 * FRAME_CYCLES);
       end
+      // the dwell goes in at four frames a snapshot before its QR
       begin
-        wait_results(SNAPSHOTS_PER_BANK * 4 * FRAME_CYCLES + 20000);
+        wait_results(5 * qr_cycles(bank_total) + 8000);
         source_stop = 1'b1;
       end
     join
@@ -710,7 +721,7 @@ module sse_tb;
     result_limit = result_total;
     ready_stall_percent = 2;
     send_beats(0, beat_total, SOURCE_FULL, 0);
-    wait_results(20000 * dwell_total + 17000 * (result_total / SOLVE_WORDS));
+    wait_results(qr_cycles(bank_total) + 18000 * dwell_total + 17000 * (result_total / SOLVE_WORDS));
 
     // back to idle after the last solve
     wait_idle();
@@ -724,7 +735,7 @@ module sse_tb;
     result_ready_percent = 45;
     ready_stall_percent = 1;
     send_beats(0, beat_total, SOURCE_RANDOM, 70);
-    wait_results(30000);
+    wait_results(qr_cycles(bank_total) + 28000);
   endtask
 
   task automatic test_ring();
@@ -762,6 +773,7 @@ module sse_tb;
       begin
         wait (accepted_beats > 100);
         ring_pulse_update();
+        if (source_index >= dwell_end_beat[0]) fail("the first update came after the beats of dwell 0 had gone in");
       end
     join
     repeat (RING_APPLY_CYCLES) @(posedge ring_clk);
@@ -779,7 +791,7 @@ module sse_tb;
     ring_pulse_update_with_shift();
     repeat (RING_APPLY_CYCLES) @(posedge ring_clk);
     settle();
-    wait_results(40000);
+    wait_results(qr_cycles(bank_total) + 36000);
 
     // A second update two cycles after the first copies the status word into the shadow while the
     // first word is still in flight. The last update must win, and bit 44 of the status word (enable,
@@ -834,7 +846,7 @@ module sse_tb;
 
     // reset in the middle of a line while results stream out
     fork
-      send_beats(dwell_first_beat[1], dwell_end_beat[1], SOURCE_PACED, 20);
+      send_beats(dwell_first_beat[1], dwell_end_beat[1], SOURCE_PACED, RESET_SPACING);
       begin
         wait (result_index >= 40);
         do begin
@@ -870,7 +882,7 @@ module sse_tb;
         if (snap_in_ready !== 1'b0) fail("snap_in_ready not low in the first cycle after reset, before the configuration was fetched");
       end
     join
-    wait_results(20000);
+    wait_results(qr_cycles(bank_total) + 18000);
 
     // The counters restart at the reset, and the broken line counts as one discard.
     read_status(dwell_config[1], status);
@@ -923,6 +935,7 @@ module sse_tb;
         end
         #2.7;
         ring_rst_n = 1'b0;
+        if (source_index >= dwell_end_beat[0]) fail("ring reset came after the beats of dwell 0 had gone in");
         repeat (2) begin
           ring_in = next_random() % 2 == 1;
           @(posedge ring_clk);
@@ -956,7 +969,7 @@ module sse_tb;
     // The shadow is back at its defaults, but dwell 1 must run on the configuration the core kept.
     settle();
     send_beats(dwell_first_beat[1], dwell_end_beat[1], SOURCE_FULL, 0);
-    wait_results(40000);
+    wait_results(qr_cycles(bank_total) + 36000);
 
     ring_settle();
     ring_shift(ring_word(dwell_config[0]), previous);
@@ -990,7 +1003,7 @@ module sse_tb;
     apply_config(dwell_config[0]);
     result_limit = result_total;
     send_beats(0, beat_total, SOURCE_FULL, 0);
-    wait_results(20000);
+    wait_results(qr_cycles(bank_total) + 18000);
 
     read_status(dwell_config[0], status);
     expect_field(status, "framing_error", STATUS_FRAMING, 1, 1);
@@ -1011,8 +1024,8 @@ module sse_tb;
     case (name)
       "idle": return 10000;
       "shift": return 16000;
-      "jacobi": return 60000;
-      default: return 40000;
+      "jacobi": return 42000 + WATCHDOG_FRAMES * FRAME_CYCLES;
+      default: return 22000 + WATCHDOG_FRAMES * FRAME_CYCLES;
     endcase
   endfunction
 
@@ -1023,7 +1036,8 @@ module sse_tb;
     drive_ns = period_ns / 4.0;
     random_state ^= seed * 32'h9e37_79b9;
     foreach (beat_accept_cycle[i]) beat_accept_cycle[i] = -1;
-    $display("test %s, seed %0d, clk period %.3f ns", test_name, seed, period_ns);
+    $display("test %s, seed %0d, clk period %.3f ns, %0d engines a tile, frame %0d cycles",
+             test_name, seed, period_ns, TILE_ENGINES, FRAME_CYCLES);
 
     fork
       run_clock();

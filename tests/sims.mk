@@ -5,7 +5,7 @@ SCAN_BUILD = $(SIM_BUILD)/scan
 RESET_BUILD = $(SIM_BUILD)/reset_x
 KIT_SEQUENTIAL_CELLS = $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_*.v)
 
-.PHONY: scan-shift scan-shift-bad reset-x reset-x-bad
+.PHONY: scan-shift scan-shift-bad reset-x reset-x-bad bench-engines
 
 # scan shift through every chain of the final netlists
 scan_run = python3 tests/scan/run.py --tile $(SCAN_NETLISTS)/sse_tile --top $(SCAN_NETLISTS)/sse_top \
@@ -28,3 +28,15 @@ reset-x:
 
 reset-x-bad:
 	$(call reset_run,$(RESET_BUILD)/$(if $(RESET_NETLISTS),netlist_)no_core_reset) --no-core-reset
+
+# every run of design.json at another engine count of the tiles, on the RTL: make bench-engines ENGINES=4
+ENGINES ?= 2
+ENGINES_BUILD = $(SIM_BUILD)/engines_$(ENGINES)
+ENGINES_JOBS ?= 4
+
+bench-engines:
+	mkdir -p $(ENGINES_BUILD)
+	python3 -c 'import json; d = json.load(open("design.json")); print("\n".join(d["files"] + d["bench"]["files"]))' \
+	  > $(ENGINES_BUILD)/files.f
+	python3 tests/bench/run_bench.py --build $(ENGINES_BUILD) --jobs $(ENGINES_JOBS) \
+	  --sim '$(call simulate_defined,$(ENGINES_BUILD)/files.f,sse_tb,1,$(KIT_SEQUENTIAL_CELLS),SSE_TILE_ENGINES=$(ENGINES))'

@@ -5,6 +5,7 @@ import glob
 import json
 import os
 import pathlib
+import shlex
 import subprocess
 import sys
 import time
@@ -68,11 +69,11 @@ def plant(design, root, folder, name):
     return [str(copy) if file == path else file for file in design["files"]]
 
 
-def build(design, root, folder, jobs, cells, extra, files=None):
+def build(design, root, folder, jobs, cells, extra, files=None, defines=()):
     bench = design["bench"]
     files = (files or design["files"]) + bench["files"] + extra
     includes = design.get("inc", []) + bench.get("inc", [])
-    defines = design.get("defines", []) + bench.get("defines", [])
+    defines = design.get("defines", []) + bench.get("defines", []) + list(defines)
     command = ["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style",
                "--top-module", bench["top"], "-Mdir", str(folder / "obj"), "-o", "sim",
                "--build-jobs", str(jobs)]
@@ -93,13 +94,14 @@ def build(design, root, folder, jobs, cells, extra, files=None):
     return code == 0
 
 
-def simulate(binary, root, folder, plusargs, period, timeout):
+def simulate(program, root, folder, plusargs, period, timeout):
     name = run_name(plusargs)
-    command = [str(binary)] + plusargs.split() + [f"+period_ns={period}"]
+    command = program + plusargs.split() + [f"+period_ns={period}"]
     started = time.time()
     try:
-        done = subprocess.run(command, cwd=root, capture_output=True, text=True, timeout=timeout)
-        text = done.stdout + done.stderr
+        done = subprocess.run(command, cwd=root, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True,
+                              timeout=timeout)
+        text = done.stdout
         code = done.returncode
     except subprocess.TimeoutExpired as expired:
         partial = expired.stdout or ""
@@ -130,10 +132,18 @@ def main():
     parser.add_argument("--fault", choices=sorted(FAULTS),
                         help="plant a fault into a copy of the RTL and run the run that must catch it "
                              "(implies --gates; default build folder build/bench_fault)")
+    parser.add_argument("--define", action="append", default=[], metavar="NAME=VALUE",
+                        help="macro for the RTL and the testbench, such as SSE_TILE_ENGINES=4 for another "
+                             "engine count (default build folder build/bench_NAME_VALUE)")
+    parser.add_argument("--sim", metavar="COMMAND",
+                        help="simulator command that compiles and runs the testbench from its own file list, "
+                             "once a run with the run's plusargs added; replaces the Verilator build")
     parser.add_argument("--cells", action="append",
                         help="library file of the kit cells that the RTL instantiates (clock gates); "
                              "default: the platform's sequential cells under $FLOW_HOME")
     options = parser.parse_args()
+    if options.sim and (options.gates or options.fault or options.define or options.cells):
+        parser.error("--sim names its own files and macros, so it takes no --gates, --fault, --define or --cells")
     if options.fault:
         options.gates = True
 
@@ -141,6 +151,8 @@ def main():
     design = json.loads((root / options.design).read_text())
     build_folder = options.build or ("build/bench_fault" if options.fault else
                                      "build/bench_gates" if options.gates else "build/bench")
+    if options.define and not options.build:
+        build_folder += "".join("_" + define.replace("=", "_").lower() for define in options.define)
     folder = (root / build_folder).resolve()
     (folder / "logs").mkdir(parents=True, exist_ok=True)
 
@@ -172,16 +184,19 @@ def main():
         files = plant(design, root, folder, options.fault)
         if files is None:
             return 1
-    if not options.no_build and not build(design, root, folder, options.jobs, cells, extra, files):
+    if options.sim:
+        program = shlex.split(options.sim)
+    elif options.no_build or build(design, root, folder, options.jobs, cells, extra, files, options.define):
+        program = [str(folder / "obj" / "sim")]
+    else:
         return 1
-    binary = folder / "obj" / "sim"
     period = design["clocks"][0]["period_ns"]
 
     failed = 0
     caught = 0
     total = 0.0
     with concurrent.futures.ThreadPoolExecutor(max_workers=options.jobs) as pool:
-        jobs = [pool.submit(simulate, binary, root, folder, plusargs, period, options.timeout) for plusargs in runs]
+        jobs = [pool.submit(simulate, program, root, folder, plusargs, period, options.timeout) for plusargs in runs]
         for job in jobs:
             name, result, seconds, figures, errors, lines = job.result()
             total += seconds

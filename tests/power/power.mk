@@ -8,6 +8,7 @@ POWER_PERIOD := $(shell python3 -c 'import json; print(json.load(open("design.js
 POWER_BENCH := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
 POWER_GATE := $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_*.v)
 POWER_NETLISTS := $(POWER_TOP)/final.v $(POWER_TILE)/final.v
+POWER_PACKAGES := rtl/sse_pkg.sv rtl/sse_timing_pkg.sv
 
 .PHONY: power power-bad
 .SECONDARY: $(foreach run,$(POWER_RUNS),$(POWER_DIR)/rtl/$(run).log $(POWER_DIR)/$(run).through.saif)
@@ -23,14 +24,15 @@ $(POWER_DIR)/rtl/%.log: $(POWER_DIR)/rtl/files.f $(call stamp,power_rtl,$(TOP_RT
 	python3 tests/power/bench_window.py $@.part $*
 	mv $@.part $@
 
-# testbench on the final netlists of both levels
+# testbench on the final netlists of both levels, with the design's packages, from which the testbench
+# takes the engine count
 $(POWER_DIR)/sim/cells.v: $(POWER_NETLISTS) tests/power/cells.py
 	mkdir -p $(@D)
 	python3 tests/power/cells.py --models $(PLATFORM_DIR)/verilog/stdcell --out $@ $(POWER_NETLISTS)
 
-$(POWER_DIR)/sim/obj/sim: $(POWER_DIR)/sim/cells.v $(call stamp,power_bench,$(POWER_BENCH) tests/power/harness.cpp tools/power.mk)
+$(POWER_DIR)/sim/obj/sim: $(POWER_DIR)/sim/cells.v $(call stamp,power_bench,$(POWER_PACKAGES) $(POWER_BENCH) tests/power/harness.cpp tools/power.mk)
 	rm -rf $(@D)
-	$(call power_bench,sse_tb,$(@D),$(POWER_NETLISTS) $(POWER_BENCH) $< tests/power/harness.cpp,$(POWER_DIR)/sim/build.log)
+	$(call power_bench,sse_tb,$(@D),$(POWER_PACKAGES) $(POWER_NETLISTS) $(POWER_BENCH) $< tests/power/harness.cpp,$(POWER_DIR)/sim/build.log)
 
 # Two SAIF files open together shortly before the window, one closing at its start and one at its end, and
 # the window is their difference. The netlist run must pass and measure the window of the RTL run.
