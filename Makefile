@@ -136,7 +136,7 @@ model:
 # every level from a clean checkout to GDS, the whole sign-off at each level and the project's own checks;
 # every step runs, and the target fails if any of them failed. The power simulation runs beside the tile's
 # sign-off, since the top's run alone peaks near 30 GB.
-OWN_CHECKS := scan-shift reset-x flat-timing clock-check cell-check
+OWN_CHECKS := scan-shift reset-x flat-timing clock-check cell-check layout-hashes
 SIGNOFF_ARGS ?= -j 6
 signoff:
 	$(MAKE) final-tile views-tile gds-tile final-top gds-top
@@ -149,6 +149,23 @@ signoff:
 	signoff run signoff/sse_top.toml $(SIGNOFF_ARGS) --out build/signoff/sse_top || status=1; \
 	for check in $(OWN_CHECKS); do $(MAKE) $$check || status=1; done; \
 	exit $$status
+
+# the final DEF and netlist of each level against those of release 1.0, and the same comparison on a copy whose
+# tile DEF has one instance moved, which must end as a fault
+LAYOUT_RECORD := runs/layouts_1.0.sha256
+LAYOUT_BAD := build/layouts_bad
+
+.PHONY: layout-hashes layout-hashes-bad
+layout-hashes:
+	python3 scripts/check_layouts.py $(LAYOUT_RECORD)
+
+layout-hashes-bad: $(TILE)/final.def $(TILE)/final.v $(TOP)/final.def $(TOP)/final.v
+	rm -rf $(LAYOUT_BAD)
+	mkdir -p $(LAYOUT_BAD)/sse_tile $(LAYOUT_BAD)/sse_top
+	python3 scripts/check_layouts.py --move-one $(TILE)/final.def $(LAYOUT_BAD)/sse_tile/final.def
+	cp $(TILE)/final.v $(LAYOUT_BAD)/sse_tile/
+	cp $(TOP)/final.def $(TOP)/final.v $(LAYOUT_BAD)/sse_top/
+	python3 scripts/check_layouts.py $(LAYOUT_RECORD) --build $(LAYOUT_BAD); test $$? -eq 1
 
 ci:
 	.ci/run
