@@ -530,11 +530,12 @@ each file named after its block. Nothing in it is committed.
      - final stage
    * - SPEF
      - ``sse_top.spef``
-     - final stage's extraction
+     - OpenROAD's extraction of the final DEF with the kit's cut resistances
+       (``flow/lib/handoff_spef.tcl``)
    * - SDC
-     - ``constraints/sse_top_func.sdc``, ``constraints/sse_top_shift.sdc``,
-       ``constraints/sse_top.sdc``
-     - copied from the checkout
+     - ``constraints/sse_top_func.sdc``, ``constraints/sse_top_shift.sdc``
+     - the working constraints of each mode with the port delays resolved on
+       the final layout (``flow/lib/handoff_sdc.tcl``)
    * - Scan chains
      - ``scan_chains.txt``
      - place stage
@@ -550,11 +551,29 @@ The driving cell would otherwise be counted into every arc of the model. The
 layout tool leaves out the top's clock-to-clock exceptions (``set_max_delay``
 and ``set_false_path`` to a clock), so the model may be tighter than the block.
 
-The mode files source ``constraints/sse_top.sdc`` by a path from the level's
-folder, so they must be read from there. That file in turn sources
-``/opt/signoff/sdc.tcl`` of the sign-off installation for the mean clock
-arrival that the port delays refer to. It is not handed on, so the receiving
-flow needs that installation, or fixed reference pins in its place.
+The working constraints refer every port delay to the mean clock arrival at
+the block's registers through a helper of the sign-off installation, which
+picks, once the tree is built, the register whose clock arrives nearest that
+mean and names its clock pin as ``-reference_pin``. The handed SDC of each mode
+is self-contained. It is written in an OpenSTA session that reads the final
+netlist, the handed SPEF and the slow corner's Liberty (SS, 0.63 V, 100 C),
+sources the working constraints with the helper, and takes the reference pin
+that the helper chose. A second interpreter then runs the same constraint file
+and writes out each command that the mode reaches, with its objects as they
+were queried, the helper's reference as a plain ``-reference_pin``, and the
+comments and written reasons of the source in place. The file ends with
+``set_propagated_clock [all_clocks]``, since the tree is built. Because the
+reference pin is chosen at the slow corner, the port delays match sign-off
+exactly at that corner. At the typical and fast corners sign-off picks the
+register nearest the mean at that corner, so its port slacks there can differ
+from a timer that reads the handed SDC by the difference of the two registers'
+clock arrivals.
+
+The SPEF is extracted again for the hand-off, with the kit's resistance of each
+cut, as sign-off extracts it. The layout tool's own extraction leaves every via
+at zero ohms (its SPEF came out the same with the cut resistances set), and with
+that SPEF the helper picked another reference register and hold slack at the
+tile's ports moved by up to 2 ps.
 
 ``manifest.csv`` lists every file with its level, kind, corner or mode, the
 make target and script that made it, and the commit of the checkout when the
@@ -585,11 +604,23 @@ early, also fails.
      - OpenSTA
      - any message while the mode is read against the final netlist, such as
        an unmatched port, pin or cell
+   * - SDC of each mode, timed
+     - OpenSTA
+     - any file that the SDC sources, or a worst setup or hold slack of a port
+       group more than 0.5 ps from sign-off's at the slow corner. The session
+       reads the handed netlist, SPEF and SDC in an empty folder, with the
+       slow corner's Liberty (its clock gates' arcs freed as sign-off frees
+       them, ``scripts/gate_liberty.py``). The groups are, at the top, the
+       snapshot input, the results, the ring, scan and the resets, and in the
+       tile, its snapshot, control, broadcast, park, exchange and scan ports.
+       Sign-off's figures are read from its timing facts of the same mode and
+       corner (``build/signoff/LEVEL/timing/MODE/SS/sta.tsv``).
    * - Netlist and SPEF
      - Python
      - a netlist top or a SPEF ``*DESIGN`` other than the level's name
 
 ``make handoff-bad`` runs the same checks on damaged copies of the tile's views
 (a Liberty cut in half, a LEF 1 um wider, a GDS with a renamed top cell, a func
-SDC naming a missing port and a SPEF naming another design). It passes only if
-each check reports every copy as a fault.
+SDC naming a missing port, a SPEF naming another design, a func SDC that still
+sources the helper and a func SDC whose input delay is 5 ps shorter). It passes
+only if each check reports every copy as a fault.

@@ -35,7 +35,7 @@ HANDOFF := build/handoff
 VIEW_CORNERS := slow typical fast
 VIEW_MODES := func shift
 handed = $(addprefix $(HANDOFF)/$(1)/$(1),.odb .def .v .spef .gds .lef $(VIEW_CORNERS:%=_%.lib)) \
-  $(addprefix $(HANDOFF)/$(1)/constraints/$(1),$(VIEW_MODES:%=_%.sdc) .sdc) $(HANDOFF)/$(1)/scan_chains.txt
+  $(addprefix $(HANDOFF)/$(1)/constraints/$(1),$(VIEW_MODES:%=_%.sdc)) $(HANDOFF)/$(1)/scan_chains.txt
 TILE_HANDED := $(call handed,sse_tile)
 TOP_HANDED := $(call handed,sse_top)
 
@@ -50,11 +50,24 @@ $(HANDOFF)/sse_tile/sse_tile.odb: $(TILE)/6_final.odb
 $(HANDOFF)/sse_top/sse_top.odb: $(TOP)/6_final.odb
 	$(copy_view)
 
-$(addprefix $(HANDOFF)/sse_tile/sse_tile.,def v spef gds): $(HANDOFF)/sse_tile/sse_tile.%: $(TILE)/final.%
+$(addprefix $(HANDOFF)/sse_tile/sse_tile.,def v gds): $(HANDOFF)/sse_tile/sse_tile.%: $(TILE)/final.%
 	$(copy_view)
 
-$(addprefix $(HANDOFF)/sse_top/sse_top.,def v spef gds): $(HANDOFF)/sse_top/sse_top.%: $(TOP)/final.%
+$(addprefix $(HANDOFF)/sse_top/sse_top.,def v gds): $(HANDOFF)/sse_top/sse_top.%: $(TOP)/final.%
 	$(copy_view)
+
+# parasitics extracted from the final DEF by OpenROAD with the kit's cut resistances, as sign-off extracts them;
+# the router's own extraction leaves every via at zero ohms
+extract = FLOW_BLOCK=$(1) FLOW_THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) HANDOFF_SPEF=$(2) \
+  openroad -no_splash -exit flow/lib/handoff_spef.tcl > $(2:.spef=_spef.log) 2>&1
+
+$(HANDOFF)/sse_tile/sse_tile.spef: $(TILE)/final.def flow/lib/handoff_spef.tcl
+	@mkdir -p $(@D)
+	$(call extract,sse_tile,$@)
+
+$(HANDOFF)/sse_top/sse_top.spef: $(TOP)/final.def $(TILE)/sse_tile.lef flow/lib/handoff_spef.tcl
+	@mkdir -p $(@D)
+	$(call extract,sse_top,$@)
 
 $(filter %.lef %.lib %.txt,$(TILE_HANDED)): $(HANDOFF)/sse_tile/%: $(TILE)/%
 	$(copy_view)
@@ -62,11 +75,37 @@ $(filter %.lef %.lib %.txt,$(TILE_HANDED)): $(HANDOFF)/sse_tile/%: $(TILE)/%
 $(HANDOFF)/sse_top/scan_chains.txt: $(TOP)/scan_chains.txt
 	$(copy_view)
 
-$(filter %.sdc,$(TILE_HANDED)): $(HANDOFF)/sse_tile/%: %
-	$(copy_view)
+# constraints of each mode that read without sign-off's helper: the port delays refer to the register that
+# the helper finds nearest the mean clock arrival, on the final layout at the slow corner
+HANDOFF_CORNER := slow
+NLDM := $(PLATFORM_DIR)/lib/NLDM
+VTS := RVT LVT SLVT
+SLOW_CELLS := $(foreach vt,$(VTS),$(foreach kind,AO:211120 INVBUF:220122 OA:211120 SIMPLE:211120, \
+  $(NLDM)/asap7sc7p5t_$(word 1,$(subst :, ,$(kind)))_$(vt)_SS_nldm_$(word 2,$(subst :, ,$(kind))).lib.gz))
+SLOW_GATED := $(VTS:%=$(HANDOFF)/timing/asap7sc7p5t_SEQ_%_SS.lib)
+TILE_SLOW_LIBS := $(SLOW_CELLS) $(SLOW_GATED)
+TOP_SLOW_LIBS := $(TILE_SLOW_LIBS) $(addprefix $(NLDM)/,$(addsuffix .lib,$(SRAMS))) $(TILE)/sse_tile_slow.lib
 
-$(filter %.sdc,$(TOP_HANDED)): $(HANDOFF)/sse_top/%: %
-	$(copy_view)
+$(SLOW_GATED): $(HANDOFF)/timing/asap7sc7p5t_SEQ_%_SS.lib: scripts/gate_liberty.py
+	@mkdir -p $(@D)
+	python3 scripts/gate_liberty.py $(NLDM)/asap7sc7p5t_SEQ_$*_SS_nldm_220123.lib $@
+
+# the script writes its file last and then names the reference pins, so a log without them is a failed run
+resolve = FLOW_BLOCK=$(1) FLOW_THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) HANDOFF_MODE=$(2) HANDOFF_LIBS='$(3)' \
+  HANDOFF_DEF=$(HANDOFF)/$(1)/$(1).def HANDOFF_SPEF=$(HANDOFF)/$(1)/$(1).spef HANDOFF_CORNER=$(HANDOFF_CORNER) \
+  HANDOFF_OUT=$@ openroad -no_splash -exit flow/lib/handoff_sdc.tcl > $(@:.sdc=.log) 2>&1; \
+  grep -q '^references ' $(@:.sdc=.log) || { rm -f $@; echo "$@ not written, see $(@:.sdc=.log)"; exit 1; }
+
+$(filter %.sdc,$(TILE_HANDED)): $(HANDOFF)/sse_tile/constraints/sse_tile_%.sdc: $(HANDOFF)/sse_tile/sse_tile.def \
+    $(HANDOFF)/sse_tile/sse_tile.spef $(SLOW_GATED) flow/lib/handoff_sdc.tcl constraints/sse_tile.sdc constraints/sse_tile_%.sdc
+	@mkdir -p $(@D)
+	$(call resolve,sse_tile,$*,$(TILE_SLOW_LIBS))
+
+$(filter %.sdc,$(TOP_HANDED)): $(HANDOFF)/sse_top/constraints/sse_top_%.sdc: $(HANDOFF)/sse_top/sse_top.def \
+    $(HANDOFF)/sse_top/sse_top.spef $(SLOW_GATED) $(TILE)/sse_tile_slow.lib $(TILE)/sse_tile.lef flow/lib/handoff_sdc.tcl constraints/sse_top.sdc \
+    constraints/sse_top_%.sdc
+	@mkdir -p $(@D)
+	$(call resolve,sse_top,$*,$(TOP_SLOW_LIBS))
 
 # the top's own abstract and timing views, one layout session a view as for the tile
 TOP_VIEW_DIR := $(HANDOFF)/views
@@ -86,13 +125,13 @@ $(TOP_VIEW_DIR)/sse_top_%.lib: $(TOP)/6_final.odb $(TOP)/final.spef $(TILE)/sse_
 
 # manifest rows, file:level:kind:corner or mode:step:script, for a level, its short name and its views' step
 manifest_rows = \
-  $(foreach kind,odb:database def:def v:netlist spef:parasitics, \
+  $(foreach kind,odb:database def:def v:netlist, \
     $(1)/$(1).$(word 1,$(subst :, ,$(kind))):$(1):$(word 2,$(subst :, ,$(kind))):-:final-$(2):flow/$(1)/eco.tcl) \
+  $(1)/$(1).spef:$(1):parasitics:-:handoff:flow/lib/handoff_spef.tcl \
   $(1)/$(1).gds:$(1):gds:-:gds-$(2):scripts/stream_gds.py \
   $(1)/$(1).lef:$(1):abstract:-:$(3):flow/$(1)/views.tcl \
   $(foreach corner,$(VIEW_CORNERS),$(1)/$(1)_$(corner).lib:$(1):liberty:$(corner):$(3):flow/$(1)/views.tcl) \
-  $(foreach mode,$(VIEW_MODES),$(1)/constraints/$(1)_$(mode).sdc:$(1):sdc:$(mode):checkout:constraints/$(1)_$(mode).sdc) \
-  $(1)/constraints/$(1).sdc:$(1):sdc:$(subst $(space),+,$(VIEW_MODES)):checkout:constraints/$(1).sdc \
+  $(foreach mode,$(VIEW_MODES),$(1)/constraints/$(1)_$(mode).sdc:$(1):sdc:$(mode):handoff:flow/lib/handoff_sdc.tcl) \
   $(1)/scan_chains.txt:$(1):scan_chains:-:place-$(2):flow/$(1)/place.tcl
 
 # the commit is that of the checkout at collection, marked when the tree differs from it
@@ -123,11 +162,24 @@ check_level = \
     --log $(VIEW_LOGS)/$(1)_$(mode).log || status=1;) \
   $(VIEW_CHECK) names --netlist $(HANDOFF)/$(1)/$(1).v --spef $(HANDOFF)/$(1)/$(1).spef --top $(1) || status=1;
 
+# the hand-off constraints of each mode in a fresh timer session, with the handed netlist and parasitics: the worst
+# slack of each port group within 0.5 ps of sign-off's at the corner that resolved them; level, Liberty, groups
+HANDOFF_SIGNOFF ?= build/signoff
+TILE_PORT_GROUPS := snap='snap_*' control='ctl_* tile_id*' broadcast='bcast_*' park='park_*' exchange='xchg_*' \
+  scan='scan_* test_mode'
+TOP_PORT_GROUPS := snapshot_in='snap_in_*' result_out='res_out_*' ring='ring_in ring_en ring_update ring_out' \
+  scan='scan_* test_mode' reset='rst_n ring_rst_n'
+check_ports = $(VIEW_CHECK) ports --netlist $(HANDOFF)/$(1)/$(1).v --spef $(HANDOFF)/$(1)/$(1).spef --top $(1) \
+  --sdc $(4) --lib $(2) --signoff $(HANDOFF_SIGNOFF)/$(1)/timing/$(5)/SS/sta.tsv --group $(3) --log $(6)
+check_timing = $(foreach mode,$(VIEW_MODES),$(call check_ports,$(1),$(2),$(3),$(HANDOFF)/$(1)/constraints/$(1)_$(mode).sdc,$(mode),$(VIEW_LOGS)/$(1)_ports_$(mode).log) || status=1;)
+
 handoff: $(HANDOFF)/SHA256SUMS
 	@mkdir -p $(VIEW_LOGS)
 	status=0; \
 	$(call check_level,sse_tile,) \
 	$(call check_level,sse_top,$(SRAM_LIBS) $(HANDOFF)/sse_tile/sse_tile_slow.lib) \
+	$(call check_timing,sse_tile,$(TILE_SLOW_LIBS),$(TILE_PORT_GROUPS)) \
+	$(call check_timing,sse_top,$(TOP_SLOW_LIBS),$(TOP_PORT_GROUPS)) \
 	exit $$status
 
 # the same checks on damaged copies of the tile's views; each must end as a fault (exit 1), since a pass or a
@@ -137,12 +189,13 @@ caught = $(1); test $$? -eq 1 || { echo "not caught: $(2)"; status=1; };
 
 handoff-bad: $(TILE_HANDED)
 	@mkdir -p $(VIEW_BAD)/constraints $(VIEW_LOGS)
-	cp $(HANDOFF)/sse_tile/constraints/sse_tile.sdc $(VIEW_BAD)/constraints/
 	$(VIEW_CHECK) damage liberty $(HANDOFF)/sse_tile/sse_tile_slow.lib $(VIEW_BAD)/sse_tile_slow.lib
 	$(VIEW_CHECK) damage lef $(HANDOFF)/sse_tile/sse_tile.lef $(VIEW_BAD)/sse_tile.lef
 	$(VIEW_CHECK) damage gds $(HANDOFF)/sse_tile/sse_tile.gds $(VIEW_BAD)/sse_tile.gds
 	$(VIEW_CHECK) damage sdc $(HANDOFF)/sse_tile/constraints/sse_tile_func.sdc $(VIEW_BAD)/constraints/sse_tile_func.sdc
 	$(VIEW_CHECK) damage spef $(HANDOFF)/sse_tile/sse_tile.spef $(VIEW_BAD)/sse_tile.spef
+	$(VIEW_CHECK) damage sdc-helper $(HANDOFF)/sse_tile/constraints/sse_tile_func.sdc $(VIEW_BAD)/constraints/helper_func.sdc
+	$(VIEW_CHECK) damage sdc-delay $(HANDOFF)/sse_tile/constraints/sse_tile_func.sdc $(VIEW_BAD)/constraints/delay_func.sdc
 	status=0; \
 	$(call caught,$(VIEW_CHECK) pins --tech-lef $(VIEW_TECH_LEF) --lef $(HANDOFF)/sse_tile/sse_tile.lef \
 	  --lib $(VIEW_BAD)/sse_tile_slow.lib --log $(VIEW_LOGS)/bad_pins.log,truncated Liberty) \
@@ -153,4 +206,6 @@ handoff-bad: $(TILE_HANDED)
 	  --log $(VIEW_LOGS)/bad_func.log,missing port) \
 	$(call caught,$(VIEW_CHECK) names --netlist $(HANDOFF)/sse_tile/sse_tile.v --spef $(VIEW_BAD)/sse_tile.spef \
 	  --top sse_tile,SPEF design) \
+	$(call caught,$(call check_ports,sse_tile,$(TILE_SLOW_LIBS),$(TILE_PORT_GROUPS),$(VIEW_BAD)/constraints/helper_func.sdc,func,$(VIEW_LOGS)/bad_helper_func.log),helper sourced) \
+	$(call caught,$(call check_ports,sse_tile,$(TILE_SLOW_LIBS),$(TILE_PORT_GROUPS),$(VIEW_BAD)/constraints/delay_func.sdc,func,$(VIEW_LOGS)/bad_delay_func.log),input delay 5 ps off) \
 	exit $$status

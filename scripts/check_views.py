@@ -2,6 +2,7 @@
 """Read-back checks of the hand-off views."""
 
 import argparse
+import fnmatch
 import os
 import re
 import shutil
@@ -12,6 +13,7 @@ import tempfile
 HERE = os.path.dirname(os.path.abspath(__file__))
 PIN_SCRIPT = os.path.join(HERE, "..", "flow", "lib", "view_pins.tcl")
 CONSTRAINT_SCRIPT = os.path.join(HERE, "..", "flow", "lib", "view_constraints.tcl")
+PORT_SCRIPT = os.path.join(HERE, "..", "flow", "lib", "view_ports.tcl")
 TOOL_TIMEOUT = 1800
 LEF_TO_LIBERTY = {"INPUT": "input", "OUTPUT": "output", "INOUT": "bidirect"}
 
@@ -149,6 +151,85 @@ def check_constraints(args):
     return f"{os.path.basename(args.sdc)} on {args.top}: {clocks[1]} clocks, every object matched"
 
 
+def signoff_port_slack(path, groups):
+    """Worst slack of each port group and side in ns, from the slack rows of sign-off's timing facts."""
+    worst = {}
+    rows = 0
+    with open(path) as handle:
+        for line in handle:
+            fields = line.rstrip("\n").split("\t")
+            if fields[0] != "slack":
+                continue
+            if len(fields) < 7:
+                raise CannotRun(f"{path}: slack row with {len(fields)} fields")
+            rows += 1
+            side, slack, end, start = fields[1], float(fields[4]), fields[5], fields[6]
+            # a port's name has no hierarchy, unlike the pins of registers
+            ports = [name for name in (start, end) if "/" not in name]
+            for group, patterns in groups.items():
+                if any(fnmatch.fnmatchcase(name, pattern) for name in ports for pattern in patterns):
+                    worst[group, side] = min(worst.get((group, side), slack), slack)
+    if not rows:
+        raise CannotRun(f"{path} holds no slack rows")
+    return worst
+
+
+def check_ports(args):
+    need(args.netlist, args.spef, args.sdc, args.signoff, *args.lib)
+    groups = {}
+    for item in args.group:
+        name, _, patterns = item.partition("=")
+        if not patterns:
+            raise CannotRun(f"group '{item}' has no ports")
+        groups[name] = patterns.split()
+    env = {"VIEW_NETLIST": os.path.abspath(args.netlist), "VIEW_TOP": args.top,
+           "VIEW_SPEF": os.path.abspath(args.spef), "VIEW_SDC": os.path.abspath(args.sdc),
+           "VIEW_LIBS": " ".join(os.path.abspath(lib) for lib in args.lib),
+           "VIEW_GROUPS": " ".join(f"{name} {{{' '.join(patterns)}}}" for name, patterns in groups.items())}
+    # a fresh session in an empty folder, so that the constraints can reach nothing beside themselves
+    with tempfile.TemporaryDirectory() as folder:
+        text = run_tool(["sta", "-no_splash", "-exit", os.path.abspath(PORT_SCRIPT)], env, folder, args.log)
+    lines = text.splitlines()
+    if "constraints begin" not in lines or "constraints end" not in lines:
+        raise CannotRun("the port report stopped before its end")
+    inside = lines[lines.index("constraints begin") + 1:lines.index("constraints end")]
+    messages = [line for line in inside if re.match(r"(Warning|Error|\[WARNING|\[ERROR)", line)]
+    if messages:
+        raise Fault(f"{args.sdc}: {len(messages)} messages, first: {messages[0]}")
+    found = {}
+    for line in lines:
+        match = re.match(r"slack (\S+) (max|min) (\S+) (\d+) (\d+)$", line)
+        if match:
+            found[match[1], match[2]] = None if match[3] == "none" else float(match[3])
+    reference = signoff_port_slack(args.signoff, groups)
+    report = []
+    faults = []
+    for group in groups:
+        for side in ("max", "min"):
+            if (group, side) not in found:
+                raise CannotRun(f"no {side} slack of group {group} in the report")
+            read = found[group, side]
+            # sign-off's facts are in ns, the hand-off timer's in ps
+            signed = reference.get((group, side))
+            signed = None if signed is None else signed * 1000.0
+            if read is None and signed is None:
+                report.append(f"{group} {side}: no paths in either")
+                continue
+            if read is None or signed is None:
+                faults.append(f"{group} {side}: {read} here, {signed} at sign-off")
+                continue
+            line = f"{group} {side}: {read:.3f} ps here, {signed:.3f} ps at sign-off"
+            report.append(line)
+            if abs(read - signed) > args.tolerance:
+                faults.append(line)
+    if args.log:
+        with open(args.log, "a") as handle:
+            handle.write("\n".join(["comparison"] + report) + "\n")
+    if faults:
+        raise Fault(f"{os.path.basename(args.sdc)}: " + "; ".join(faults))
+    return f"{os.path.basename(args.sdc)}: {len(report)} group slacks within {args.tolerance} ps of sign-off's"
+
+
 def check_names(args):
     need(args.netlist, args.spef)
     defined, used = [], set()
@@ -195,6 +276,15 @@ def damage(args):
         shutil.copyfile(args.source, args.out)
         with open(args.out, "a") as handle:
             handle.write("set_load 4 [get_ports missing_port]\n")
+    elif args.kind == "sdc-helper":
+        text = open(args.source).read()
+        open(args.out, "w").write("source /opt/signoff/sdc.tcl\n" + text)
+    elif args.kind == "sdc-delay":
+        text, count = re.subn(r"^(set_input_delay .* -max )([\d.]+)", lambda match: match[1] + f"{float(match[2]) - 5:g}",
+                              open(args.source).read(), 1, re.M)
+        if count != 1:
+            raise CannotRun(f"{args.source} has no set_input_delay -max to change")
+        open(args.out, "w").write(text)
     elif args.kind == "spef":
         with open(args.source) as source, open(args.out, "w") as out:
             for line in source:
@@ -236,8 +326,20 @@ def main():
     names.add_argument("--top", required=True)
     names.set_defaults(check=check_names)
 
+    ports = commands.add_parser("ports", help="worst slack of each port group against sign-off's, at one corner")
+    ports.add_argument("--netlist", required=True)
+    ports.add_argument("--spef", required=True)
+    ports.add_argument("--top", required=True)
+    ports.add_argument("--sdc", required=True)
+    ports.add_argument("--lib", nargs="+", required=True, help="Liberty of the corner, cells and macros")
+    ports.add_argument("--signoff", required=True, help="sign-off's timing facts (sta.tsv) of the mode and corner")
+    ports.add_argument("--group", nargs="+", required=True, help="NAME='PATTERN ...'")
+    ports.add_argument("--tolerance", type=float, default=0.5, help="ps")
+    ports.add_argument("--log")
+    ports.set_defaults(check=check_ports)
+
     broken = commands.add_parser("damage", help="a damaged copy of a view, for the checks to catch")
-    broken.add_argument("kind", choices=["liberty", "lef", "gds", "sdc", "spef"])
+    broken.add_argument("kind", choices=["liberty", "lef", "gds", "sdc", "sdc-helper", "sdc-delay", "spef"])
     broken.add_argument("source")
     broken.add_argument("out")
     broken.set_defaults(check=damage)
