@@ -68,8 +68,9 @@ cycles, 157 million snapshots a second, against the required one every 5
 cycles. All units and the testbench take the engine count from
 ``sse_timing_pkg``, which a build can set with the macro ``SSE_TILE_ENGINES``.
 At three engines every testbench run passes at 6 cycles a snapshot, but at four
-the result values are wrong (``runs/bench_engines.rst``), so four engines need
-RTL work first. The size of each level by unit is given under Floorplan.
+the result values are wrong, because a factor row move can reach the tile after
+the new cell's first boundary operation has read the entry
+(``runs/bench_engines.rst``), so four engines need RTL work first. The size of each level by unit is given under Floorplan.
 
 The ports, the ring word and the handshake rules are specified in the `Interface
 <interface.rst>`__ document. The bit-true arithmetic of the engines is specified
@@ -1500,7 +1501,8 @@ first beat to its first result word.
 At three engines every run passes at 6.0 cycles a snapshot. At four engines the
 QR keeps the 5-cycle frame, but every run that checks result words fails on
 their values, so the RTL does not yet support four engines
-(runs/bench_engines.rst).
+(runs/bench_engines.rst). ``make engines-trace ENGINES=N`` checks every QR
+engine write against the model and the timing of the factor row moves.
 
 The workload, quarter and idle runs print the start and end of their power
 window, and the power figures are computed from their activity. A four-state

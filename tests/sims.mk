@@ -40,3 +40,6 @@ bench-engines:
 	  > $(ENGINES_BUILD)/files.f
 	python3 tests/bench/run_bench.py --build $(ENGINES_BUILD) --jobs $(ENGINES_JOBS) \
 	  --sim '$(call simulate_defined,$(ENGINES_BUILD)/files.f,sse_tb,1,$(KIT_SEQUENTIAL_CELLS),SSE_TILE_ENGINES=$(ENGINES))'
+
+# qr engine writes and row moves at another engine count
+include tests/engines/engines.mk
