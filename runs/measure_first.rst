@@ -7,16 +7,16 @@ netlist under every instance, clock insertion and skew over every flop, the shar
 gates and the share of SLVT cells. ``flow/measure.mk`` measures them, and each check fails on a miss or on
 an input that it cannot read.
 
-The inputs were the final stages of a clean-clone build of commit ``f57e970`` in
-``/var/cache/kiskadee/ci/main/build`` (the tile's final stage written at 11:10, the top's at 11:25). That
-flow wrote no SPEF, so ``flow/lib/parasitics.tcl`` extracted each level from its ``6_final.odb`` with the
-platform's rules. Every tool run used 4 threads, and the results went to ``/var/cache/kiskadee/h_timing``.
+The inputs were the final stages of a clean-clone build of commit ``f57e970``, in that clone's ``build``
+folder (the tile's final stage written at 11:10, the top's at 11:25). That flow wrote no SPEF, so
+``flow/lib/parasitics.tcl`` extracted each level from its ``6_final.odb`` with the platform's rules. Every
+tool run used 4 threads, and the results went to a measurement folder of their own, ``build/measure`` below.
 
 .. code-block:: sh
 
-   make -k MEASURE=/var/cache/kiskadee/h_timing \
-     MEASURE_TILE=/var/cache/kiskadee/ci/main/build/sse_tile \
-     MEASURE_TOP=/var/cache/kiskadee/ci/main/build/sse_top \
+   make -k MEASURE=build/measure \
+     MEASURE_TILE=CLONE/build/sse_tile \
+     MEASURE_TOP=CLONE/build/sse_top \
      flat-timing clock-check cell-check flat-timing-bad clock-check-bad cell-check-bad
 
 Extraction took 8 s for the tile and 13 s for the top. Each flat session (1,665,968 instances) took 40 to

@@ -106,3 +106,15 @@ ho-p27,both,6f73a88 (clean checkout),make handoff (14 of 14 read-back checks pas
 so-tile4-release,sse_tile,6f73a88 (clean checkout),signoff run --release (SIGNOFF PASS; record 26 of 26),18.6,0,4.3,,,19945.8,93957,signoff_tile.rst
 so-top6-release,sse_top,6f73a88 (clean checkout),signoff run --release (FAIL on mutants alone: 23 of 30 by the main bench; record 27 of 27),6.6,0,9.3,,,249249.5,334641,signoff_top.rst
 drc-seed2,sse_top,6f73a88 (trial build p27),sign-off drc on another draw of 512 windows (--seed 2): pass,,,,,,,,signoff_top.rst
+b101,both,166956d (clean checkout),make final-tile views-tile gds-tile final-top gds-top at 4 threads: DEFs and netlists as runs/layouts_1.0.sha256,,,,,,,,handoff_constraints.rst
+slack-b101,both,166956d (clean checkout b101),signoff run --only slack at each level: tile 30 of 30 and top 42 of 42 items pass,,,,,,,,handoff_constraints.rst
+ho-b101,both,b101 with the hand-off scripts of release 1.0.1 before their commit,make handoff: 18 of 18 read-back checks; every port group equal to slack-b101 at SS within 0.001 ps; handoff-bad catches 7 of 7,,,,,,,,handoff_constraints.rst
+fn-b101-tile,sse_tile,b101 with the testbench of release 1.0.1 before its commit,signoff run --only bench gatesim coverage mutants record: 5 of 5 pass (mutants 27 of 30 and 19 of 20; coverage 99.52 / 99.49%),,,,,,,,bench_engines.rst
+fn-b101-top,sse_top,b101 with the testbench of release 1.0.1 before its commit,signoff run --only bench gatesim coverage mutants record: 5 of 5 pass (mutants 27 of 30 and 17 of 20; 23 of 30 by the main bench; coverage 99.52 / 99.23%),,,,,,,,bench_engines.rst
+so-c11e6a1,both,c11e6a1 (clean checkout),make signoff beside the CI dry run: the tile's sign-off killed by the kernel for memory after its slack check; top FAIL on levels (no tile verdict) and record (power 145.44 against 601.12 mW); all other top checks pass,,,,,,,,release_1.0.1.rst
+ci-c11e6a1,both,c11e6a1 (clean clone; empty HOME),.ci/run dry run: every step passed in 65 minutes beside make signoff; layout hashes of release 1.0 at 8 threads,,,,,,,,release_1.0.1.rst
+so-tile5,sse_tile,43961f3 (clean checkout; layout hashes of release 1.0),make signoff: SIGNOFF PASS (28 checks; record 26 of 26),18.6,0,4.3,,0,19945.8,93957,release_1.0.1.rst
+so-top7,sse_top,43961f3 (clean checkout; layout hashes of release 1.0),make signoff: SIGNOFF PASS (30 checks; drop 1.54% / 1.68%; port skew 21.7 ps),6.6,0,9.3,,0,249249.5,334641,release_1.0.1.rst
+pw-43961f3,sse_top,43961f3 (clean checkout),make power in make signoff (idle 3.1% and quarter 31.8% of 505.4 mW cells; 521.5 mW with SRAMs estimated),,,,,,,,release_1.0.1.rst
+ho-43961f3,both,43961f3 (clean checkout),make handoff: 18 of 18 read-back checks; port groups equal to so-tile5 and so-top7 at SS; handoff-bad 7 of 7 and layout-hashes-bad caught,,,,,,,,release_1.0.1.rst
+et-rtl,sse_top,RTL of 43961f3 with tests/engines,make engines-trace ENGINES=2 3 4 on the RTL: 2 and 3 pass (0 of 130560 writes differ); 4 fails (95053 differ; first at cell 16 entry (0 0); 646 row moves late),,,,,,,,bench_engines.rst

@@ -4,6 +4,8 @@ Sign-off of the tile
 Run ``so-tile4``: the tile's step of ``make signoff SIGNOFF_ARGS="-j 6 --record"`` on a clean checkout
 of commit 6f73a88, run beside the power measurement. The tile's RTL, constraints and flow are those of
 ``so-tile3``, and the build gave the same layout, so every figure below repeats. It took 30 minutes.
+Release 1.0.1 repeated it as ``so-tile5`` on a clean checkout of 43961f3: the same layout by its SHA-256,
+SIGNOFF PASS with 28 checks (record 26 of 26) and the same figures (``runs/release_1.0.1.rst``).
 
 Verdict: **SIGNOFF PASS** (27 checks passed; frozen, macros, antenna, rebuilt, levels, faults and record
 have nothing to judge). The tile has no extra bench, so its mutants and coverage figures are those that
@@ -78,7 +80,7 @@ Lines from the run (``so-tile3``; ``so-tile4`` printed the same checks and figur
 
 ::
 
-  signoff 1.6d: sse_tile (block, asap7); logs in /var/cache/kiskadee/build/signoff/sse_tile
+  signoff 1.6d: sse_tile (block, asap7); logs in build/signoff/sse_tile
   N/A   frozen       the configuration freezes nothing
   N/A   rebuilt      no [[rebuilt]] view is listed
   PASS  lock         2 of 2 items passed, 0 s

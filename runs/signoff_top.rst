@@ -7,6 +7,10 @@ sign-off (``so-tile4``), the power measurement and, after the top's run, the pro
 of it took 98 minutes with ``make handoff``. The top's layout is the trial build ``p27``, whose DEF it
 equals byte for byte.
 
+Release 1.0.1 repeated this run as ``so-top7`` (``make signoff`` on a clean checkout of 43961f3): the same
+layout by its SHA-256, SIGNOFF PASS with 30 checks (record 27 of 27 items) and every figure below unchanged
+(``runs/release_1.0.1.rst``).
+
 Verdict: **SIGNOFF PASS** (29 checks passed; frozen, antenna, rebuilt, faults and record have nothing to
 judge). ``signoff/pending`` is empty.
 
@@ -181,7 +185,7 @@ Lines from ``so-top5``
 
 ::
 
-  signoff 1.6d: sse_top (block, asap7); logs in /var/cache/kiskadee/build/signoff/sse_top
+  signoff 1.6d: sse_top (block, asap7); logs in build/signoff/sse_top
   N/A   rebuilt      no [[rebuilt]] view is listed
   PASS  lock         2 of 2 items passed, 0 s
   N/A   frozen       the configuration freezes nothing
