@@ -1,0 +1,26 @@
+kind = "block"
+kit = "asap7"
+cells = 70000
+
+[limits]
+ir_drop_pct = 0.4
+
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
+
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 0.709
+uncertainty_ns = [0.008, 0.021]
+
+[[timing.clock]]
+name = "clk"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.021]
+
+[power]
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"
