@@ -35,8 +35,14 @@ for lib in "${libs[@]}"; do
   lib_options+=(--lib "$lib")
 done
 
+# the grade's macros, as synthesis had them
+defines=()
+for define in ${EQUIV_DEFINES:-}; do
+  defines+=(-D "$define")
+done
+
 # reference without the scan outputs, which the RTL ties low
-gatesyn ref --top "$block" "${lib_options[@]}" "${boxes[@]}" --remove-port scan_out \
+gatesyn ref --top "$block" "${lib_options[@]}" "${boxes[@]}" "${defines[@]}" --remove-port scan_out \
   --findings "$work/in/findings.txt" -o "$work/in/ref.v" "$@" > "$work/ref.log" 2>&1
 
 # the netlist keeps scan_out as an inner wire

@@ -29,6 +29,9 @@ set_layout_estimate -figures {leak_price 0.07}
 
 # design
 set options [list -top $top]
+foreach define $::env(SYNTH_DEFINES) {
+  lappend options -define $define
+}
 foreach box $::env(SYNTH_BLACKBOXES) {
   lappend options -blackbox $box
 }
