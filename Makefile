@@ -5,9 +5,15 @@ include tools/power.mk
 SHELL := /bin/bash
 .DELETE_ON_ERROR:
 
-TILE := build/sse_tile
-TOP := build/sse_top
-STAMPS := build/stamps
+# the grade is the engine count a tile: release 1.x has two and builds in build/, another grade in build/eN
+ENGINES ?= 2
+GRADE := $(if $(filter-out 2,$(ENGINES)),e$(ENGINES))
+GRADE_BUILD := $(if $(GRADE),build/$(GRADE),build)
+GRADE_DEFINES := $(if $(GRADE),SSE_TILE_ENGINES=$(ENGINES))
+
+TILE := $(GRADE_BUILD)/sse_tile
+TOP := $(GRADE_BUILD)/sse_top
+STAMPS := $(GRADE_BUILD)/stamps
 PLATFORM_LEF := $(PLATFORM_DIR)/lef
 
 # rtl files as the design descriptions list them

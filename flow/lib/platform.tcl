@@ -1,6 +1,10 @@
 set platform $::env(PLATFORM_DIR)
 set block $::env(FLOW_BLOCK)
-set build build/$block
+if {[info exists ::env(FLOW_BUILD)]} {
+  set build $::env(FLOW_BUILD)/$block
+} else {
+  set build build/$block
+}
 set_thread_count $::env(FLOW_THREADS)
 
 set fillers {}

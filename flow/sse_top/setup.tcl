@@ -1,5 +1,5 @@
 set top_module sse_top
-set tile_build build/sse_tile
+set tile_build [file join [file dirname $build] sse_tile]
 set sram_masters {fakeram7_256x256 fakeram_256x64 fakeram7_128x64}
 set macro_lefs [lmap master $sram_masters {file join $platform lef $master.lef}]
 lappend macro_lefs $tile_build/sse_tile.lef
