@@ -18,10 +18,13 @@ foreach macro $::env(SYNTH_MACROS) {
 # DFFHQx4 has no scan twin, and SDF and ICG cells come only from the scan swap and the RTL wrappers
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* SDF* ICG*}
 
-# registers pair by name with the RTL, so that equivalence and sign-off's register checks follow them
-set_register_policy keep
-set_keep_registers
-set_design_rules -same_polarity
+# registers pair by name with the RTL, so that equivalence and sign-off's register checks follow them;
+# SYNTH_REGISTERS=free lets equal registers join and registers store the complement, for area trials only
+if {$::env(SYNTH_REGISTERS) eq "keep"} {
+  set_register_policy keep
+  set_keep_registers
+  set_design_rules -same_polarity
+}
 
 # SLVT must stay under 32% of the instances; at the default price of 0.04 the tile took 35%, at 0.07 it
 # takes 30%
@@ -38,7 +41,7 @@ foreach box $::env(SYNTH_BLACKBOXES) {
 read_rtl {*}$options {*}$::env(SYNTH_FILES)
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
-synthesize -effort medium -stages $out/stages -removed $out/removed.txt
+synthesize -effort $::env(SYNTH_EFFORT) -goal $::env(SYNTH_GOAL) -stages $out/stages -removed $out/removed.txt
 
 report_results > $out/results.txt
 report_cell_usage -flat > $out/cells.txt
