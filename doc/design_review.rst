@@ -2,7 +2,7 @@ Kiskadee-SSE design review
 ==========================
 
 The plan was reviewed against the requirements before design work started, and
-again later for the cases in the second table. Each entry is a case that was
+again later for the cases in the second and third tables. Each entry is a case that was
 worked through the plan and failed there, the change that the plan took, and the
 testbench run (``+test=NAME``) or flow run that shows the case handled. A run
 marked planned is not in place yet. The last table lists where the built design
@@ -187,6 +187,73 @@ Second review
        there and stays with it until its last packet, apart from the copy of
        any other dwell.
      - ``ring``: updates during a dwell take effect at the next dwell
+
+Review of the faster grade
+--------------------------
+
+The grade with more engines a tile was reviewed in the same way before it was
+built, and a run of the released testbench at four engines added the last
+entry. Entries marked planned have no run yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 18
+     - The area measures edit the engine RTL and synthesis settings that both
+       grades share. Three micro-rotations a register instead of two, for
+       example, shortens a rotating engine by 4 cycles, so the two-engine
+       build either breaks its fold schedule or silently stops being the
+       signed-off design, while its testbench still passes.
+     - high
+     - The make setting ``ENGINES`` selects the grade. Every RTL parameter and
+       synthesis or layout setting that a grade changes follows from it, with
+       the values of release 1.x as defaults, and each grade builds in its own
+       folder with its own sign-off configurations.
+     - ``make layout-hashes``: the two-engine DEFs and netlists of both levels
+       equal to release 1.0's, at every change and in CI
+   * - 19
+     - At four engines the tile synthesizes to about 117,000 cells against the
+       105,000 that the size check allows. Fewer pipeline registers save about
+       1,000 cells, and dropping the vectoring double step puts two carry
+       chains in one cycle or makes the second vectoring 16 cycles against a
+       15-cycle revisit.
+     - high
+     - The double step stays. Adder structure, sizing and synthesis settings
+       carry the saving, each estimated from the area by unit before it is
+       tried. The gate for layout is 105,000 cells with the clock met in the
+       synthesis estimate. Three attempts reached 107,727 cells at best, so
+       the grade has three engines (101,308 cells, 6 cycles a snapshot).
+     - Trial synthesis records by unit, ``runs/tile_e4_area.rst``; sign-off's
+       size check on the three-engine tile
+   * - 20
+     - A tile outline scaled from the released tile by cell count alone runs
+       at about 73%, since the added engines bring flops and larger cells, and
+       the block comes out 11% wider than release 1.x, not 7%.
+     - medium
+     - The tile is sized at 68% from the gate synthesis's area report with the
+       growth of the scan flops counted, and the broadcast and clock budgets
+       use the wider block.
+     - Floorplan check: utilization of the placed tile. Flat timing of the
+       broadcast hop and clock insertion with the new trunk (planned)
+   * - 21
+     - Four engines, ``workload``: cell 16's first boundary operation in slot 0
+       reads entry (0, 0) one cycle before its row move has loaded it. Row
+       moves wait up to 5 cycles for the one park port against 3 to 4 spare
+       cycles, and each later row is timed from the previous row's send, so
+       the delays grow to 397 cycles and 524 moves are never sent.
+     - high
+     - The move window is derived from the engine count in the timing
+       package, and every move reaches the tile before the new cell's first
+       read for every engine count from two to five.
+     - ``make engines-trace`` at two, three and four engines: no write that
+       differs from the model, no late or unsent move, least spare printed.
+       The testbench at the grade's engine count.
 
 Departures from the plan
 ------------------------

@@ -118,3 +118,8 @@ so-top7,sse_top,43961f3 (clean checkout; layout hashes of release 1.0),make sign
 pw-43961f3,sse_top,43961f3 (clean checkout),make power in make signoff (idle 3.1% and quarter 31.8% of 505.4 mW cells; 521.5 mW with SRAMs estimated),,,,,,,,release_1.0.1.rst
 ho-43961f3,both,43961f3 (clean checkout),make handoff: 18 of 18 read-back checks; port groups equal to so-tile5 and so-top7 at SS; handoff-bad 7 of 7 and layout-hashes-bad caught,,,,,,,,release_1.0.1.rst
 et-rtl,sse_top,RTL of 43961f3 with tests/engines,make engines-trace ENGINES=2 3 4 on the RTL: 2 and 3 pass (0 of 130560 writes differ); 4 fails (95053 differ; first at cell 16 entry (0 0); 646 row moves late),,,,,,,,bench_engines.rst
+syn-e4-base,sse_tile,86e7ce7 (ENGINES=4),synthesis at release settings: 119571 cells (size check sz-e4-base 119150 logic cells against 105000); internal paths +2.6 ps by the estimate,-59,,,,,16637.0,119571,tile_e4_area.rst
+syn-e4-a1,sse_tile,86e7ce7 (ENGINES=4),synthesis attempt 1: effort high and goal area: 113645 cells; internal -0.9 ps,-62,,,,,16267.6,113645,tile_e4_area.rst
+syn-e4-a2,sse_tile,86e7ce7 (ENGINES=4),synthesis attempt 2: attempt 1 and register policy free: 108550 cells; internal -0.6 ps,-46,,,,,15600.4,108550,tile_e4_area.rst
+syn-e4-a3,sse_tile,86e7ce7 (ENGINES=4),synthesis attempt 3: attempt 2 at effort max: 107727 cells (107202 logic); internal +0.9 ps; above the 105000 gate,-46,,,,,15527.8,107727,tile_e4_area.rst
+syn-e3-base,sse_tile,86e7ce7 (ENGINES=3),synthesis at release settings: 101308 cells; size check sz-e3-base passes; internal +0.2 ps,-56,,,,,14258.9,101308,tile_e4_area.rst

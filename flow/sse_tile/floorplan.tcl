@@ -14,11 +14,12 @@ set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set scan_growth 0.0
 foreach inst [[ord::get_db_block] getInsts] {
   set master [$inst getMaster]
-  if {[regexp {^DFFHQNx([0-9])_ASAP7_75t_(R|L|SL)$} [$master getName] -> drive vt]} {
+  if {$count_scan_growth && [regexp {^DFFHQNx([0-9])_ASAP7_75t_(R|L|SL)$} [$master getName] -> drive vt]} {
     set twin [[ord::get_db] findMaster SDFHx${drive}_ASAP7_75t_$vt]
-    set scan_growth [expr {$scan_growth + ([$twin getWidth] - [$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    set scan_growth [expr {$scan_growth + double([$twin getWidth] - [$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
   }
 }
+puts [format "floorplan: cells %.1f um2, scan growth %.1f um2" [instance_area] $scan_growth]
 set core_area [expr {([instance_area] + $scan_growth) * $layout_growth / $utilization}]
 
 # 4 w = r (2 h + s) with w h = A gives 2 r h^2 + r s h - 4 A = 0

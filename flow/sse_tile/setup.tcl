@@ -2,11 +2,22 @@ set top_module sse_tile
 set macro_lefs {}
 set macro_libs {slow {} fast {}}
 
+# the grade: engines a tile, two in release 1.x
+set engines [expr {[info exists ::env(FLOW_ENGINES)] ? $::env(FLOW_ENGINES) : 2}]
+
 # outline, from the synthesized area; its shape makes the block 1.6:1, four tiles wide and two tiles and
 # the spine high, so spine_height must match the top's
 set utilization 0.68
-# placement, the clock tree and repair add about 12% to the synthesized area
-set layout_growth 1.12
+# Release 1.x summed the scan flops' growth in whole square microns, which dropped it, and covered it by
+# 12% of layout growth; it keeps that outline. Other grades count the scan growth and add 3% for the
+# buffers and repair of placement and the clock tree.
+if {$engines == 2} {
+  set count_scan_growth 0
+  set layout_growth 1.12
+} else {
+  set count_scan_growth 1
+  set layout_growth 1.03
+}
 set block_ratio 1.6
 set spine_height 130.0
 set core_margin 1.08
