@@ -290,6 +290,64 @@ package sse_timing_pkg;
   localparam logic [1:0] COMMAND_STEP = 2'd1;
   localparam logic [1:0] COMMAND_FINAL = 2'd2;
 
+  // Row moves. The park controller reads the old entries out of the slot and
+  // writes the new ones MOVE_READ_DELAY cycles after the row command leaves
+  // the scheduler, and an engine read sees a loaded entry from MOVE_LOAD_LEAD
+  // cycles after the command.
+  localparam int MOVE_READ_DELAY = 10;
+  localparam int MOVE_LOAD_LEAD = 11;
+
+  // least frames from a cell's last snapshot to the first snapshot of the
+  // cell that takes over its slot
+  localparam int HANDOVER_FRAMES = 10;
+
+  // entries of a row that one move takes: all, the boundary entry alone, or
+  // the internal entries
+  localparam int PART_ROW = 0;
+  localparam int PART_BOUNDARY = 1;
+  localparam int PART_INTERNAL = 2;
+
+  function automatic bit entry_in_part(input int tile, input int entry, input int part);
+    if (part == PART_ROW) begin
+      return 1'b1;
+    end
+    return position_boundary(entry_position(tile, entry)) == (part == PART_BOUNDARY);
+  endfunction
+
+  // Cycles that a move of a part can wait for the park port and still come
+  // after the old cell's last write and before the new cell's first read, in
+  // every row, when it is due at the latest write of the part in any row.
+  function automatic int move_spare(input int part, input int engines);
+    int span;
+    int row;
+    int latest_write;
+    int earliest_read;
+    span = row_period(engines) * frame_cycles(engines);
+    latest_write = 0;
+    earliest_read = HANDOVER_FRAMES * span;
+    for (int tile = 0; tile < TILES; tile++) begin
+      for (int entry = 0; entry < CELLS_PER_TILE; entry++) begin
+        if (entry_in_part(tile, entry, part)) begin
+          row = position_row(tile, entry_position(tile, entry));
+          latest_write = max_int(latest_write, entry_write_cycle(tile, entry, engines) - row * span);
+          earliest_read = -max_int(-earliest_read, row * span - entry_read_cycle(tile, entry, engines));
+        end
+      end
+    end
+    return HANDOVER_FRAMES * frame_cycles(engines) + earliest_read - latest_write + MOVE_READ_DELAY
+         - MOVE_LOAD_LEAD - 1;
+  endfunction
+
+  // Park port cycles that the row commands of one cell change reserve (a load
+  // and a park a row, and a merge read in rows 8 to 15), and the mean cycles
+  // from one cell change to the next, one every PULSES_PER_BANK frames. The
+  // row scheduler reserves them in all eight macros at once.
+  localparam int MOVE_PORT_CYCLES = 2 * CHANNELS + CHANNELS / 2;
+
+  function automatic int cell_change_cycles(input int engines);
+    return PULSES_PER_BANK * frame_cycles(engines);
+  endfunction
+
   localparam int FRAME = frame_cycles(TILE_ENGINES);
   localparam int ROW_PERIOD = row_period(TILE_ENGINES);
   localparam int INTERNAL_OFFSET = internal_offset(TILE_ENGINES);
