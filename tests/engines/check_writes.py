@@ -13,7 +13,7 @@ from model.qr import N, Factor  # noqa: E402
 # has no term for this path, so the figure is kept here.
 MOVE_LEAD = 11
 
-FIELDS = {"timing": 4, "clock": 2, "position": 7, "snapshot": 3, "move": 5, "snap": 4, "write": 5}
+FIELDS = {"timing": 4, "window": 5, "clock": 2, "position": 7, "snapshot": 3, "move": 5, "snap": 4, "write": 5}
 HEX_FIELDS = {"snap": 3, "write": 4}
 
 
@@ -62,8 +62,8 @@ def load(folder):
     if not schedule_path.exists():
         raise TraceError(f"{schedule_path} is missing")
     schedule = read_trace(schedule_path)
-    if len(schedule["timing"]) != 1 or len(schedule["clock"]) != 1:
-        raise TraceError(f"{schedule_path} has no timing or clock line")
+    if len(schedule["timing"]) != 1 or len(schedule["window"]) != 1 or len(schedule["clock"]) != 1:
+        raise TraceError(f"{schedule_path} has no timing, window or clock line")
     engines, frame, row_period, tiles = schedule["timing"][0]
     first_edge, period = schedule["clock"][0]
 
@@ -86,7 +86,7 @@ def load(folder):
     return {
         "engines": engines, "frame": frame, "row_period": row_period, "tiles": tiles,
         "first_edge": first_edge, "period": period,
-        "positions": schedule["position"],
+        "window": schedule["window"][0], "positions": schedule["position"],
         "snapshots": sorted((cycle(time), cell, slot) for time, cell, slot in schedule["snapshot"]),
         "moves": sorted((cycle(time), row, cell, slot, load) for time, row, cell, slot, load in schedule["move"]),
         "lanes": lanes, "writes": writes,
@@ -104,6 +104,8 @@ def check_writes(trace):
         lanes = trace["lanes"].get(start + 1, {})
         if len(lanes) != trace["tiles"] or any(lane_slot != slot for lane_slot, _ in lanes.values()):
             raise TraceError(f"snapshot of cell {cell} at cycle {start} does not reach every tile in slot {slot}")
+        if any(data is None for _, data in lanes.values()):
+            raise TraceError(f"snapshot of cell {cell} at cycle {start} holds unknown bits")
         # the scheduler's feed has already applied the dwell's shift
         factor = factors[cell]
         factor.update(snapshot_vector({tile: data for tile, (_, data) in lanes.items()}), 0)
@@ -166,6 +168,10 @@ def main():
     rows = check_moves(trace)
 
     print(f"{trace['engines']} engines a tile, frame {trace['frame']} cycles, row period {trace['row_period']} frames")
+    whole, boundary, internal, port_cycles, change_cycles = trace["window"]
+    print(f"package: spare before any port wait {whole} cycles for a whole row, {boundary} for the boundary entry "
+          f"alone, {internal} for the internal entries; {port_cycles} port cycles reserved a cell change, "
+          f"one every {change_cycles} cycles")
     print("row  commands  delay    least spare  late  never sent")
     for row, moves in rows.items():
         delays = moves["delays"] or [0]
@@ -190,11 +196,17 @@ def main():
               f"expected {'none' if expected is None else hex(expected)}")
     delays = [delay for moves in rows.values() for delay in moves["delays"]] or [0]
     commands = sum(len(moves["delays"]) for moves in rows.values())
-    late = sum(spare < 0 for moves in rows.values() for spare in moves["spares"])
+    spares = [spare for moves in rows.values() for spare in moves["spares"]]
+    late = sum(spare < 0 for spare in spares)
     missing = sum(moves["missing"] for moves in rows.values())
     print(f"row commands {commands}, delay {min(delays)} to {max(delays)} cycles, "
           f"{late} too late for the new cell's first read, {missing} moves never sent")
-    passed = not differing and late == 0 and missing == 0
+    # a run with no timed move proves nothing about the moves
+    if spares:
+        print(f"least spare {min(spares)} cycles at {trace['engines']} engines")
+    else:
+        print("no move was timed against a new cell's first read")
+    passed = not differing and bool(spares) and late == 0 and missing == 0
     print("PASS" if passed else "FAIL")
     return 0 if passed else 1
 

@@ -73,6 +73,9 @@ module sse_engines_sched_probe
     if ($value$plusargs("engines_trace=%s", folder)) begin
       trace = $fopen({folder, "/sched.trace"}, "w");
       $fwrite(trace, "timing %0d %0d %0d %0d\n", TILE_ENGINES, FRAME, ROW_PERIOD, TILES);
+      $fwrite(trace, "window %0d %0d %0d %0d %0d\n", move_spare(PART_ROW, TILE_ENGINES),
+              move_spare(PART_BOUNDARY, TILE_ENGINES), move_spare(PART_INTERNAL, TILE_ENGINES),
+              MOVE_PORT_CYCLES, cell_change_cycles(TILE_ENGINES));
       for (int tile = 0; tile < TILES; tile++) begin
         for (int position = 0; position < CELLS_PER_TILE; position++) begin
           automatic int entry = position_entry(tile, position);
