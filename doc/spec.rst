@@ -354,10 +354,36 @@ ahead of the dwell's first snapshot.
 
 The hand-over cycle of row k is C0 + ROW_PERIOD x FRAME x k after the old cell's
 last snapshot, where C0 is the latest entry write of row 0 over all tiles (56
-cycles at two engines). The new cell follows at least 10 frames later, which
-leaves the load 42 cycles of margin at two engines, 12 at three and 3 at four.
-At five engines the margin is negative, so this park scheme supports two to four
-engines.
+cycles at two engines). The new cell follows at least 10 frames later. The
+margin that this leaves a row command for its wait at the park port is
+``move_spare`` in ``sse_timing_pkg``. The row commands of one cell change
+reserve 40 port cycles (a load and a park a row, and a merge read in rows 8 to
+15), in all eight macros at once, and a cell changes every 8 frames on average.
+
+.. list-table:: Row move window
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Engines
+     - 2
+     - 3
+     - 4
+     - 5
+   * - Margin before any port wait (cycles)
+     - 42
+     - 12
+     - 3
+     - -4
+   * - Port cycles reserved a cell change, cycles between changes
+     - 40 of 72
+     - 40 of 48
+     - 40 of 40
+     - 40 of 32
+
+A row command waits 0 to 5 cycles for the port at two and three engines, so
+this park scheme supports two and three engines. At four engines the port is
+reserved for as many cycles as there are, and at five the margin is negative
+as well.
 
 Each of the 17 entries of a tile has four slots of 32 bits (three streams and a
 spare), which is 2,176 flops a tile. The slot clocks are gated by slot.
