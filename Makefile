@@ -10,10 +10,17 @@ ENGINES ?= 2
 GRADE := $(if $(filter-out 2,$(ENGINES)),e$(ENGINES))
 GRADE_BUILD := $(if $(GRADE),build/$(GRADE),build)
 GRADE_DEFINES := $(if $(GRADE),SSE_TILE_ENGINES=$(ENGINES))
+# the same as simulator options, each with a space before it
+GRADE_SIM_DEFINES := $(if $(GRADE), -DSSE_TILE_ENGINES=$(ENGINES))
 
 TILE := $(GRADE_BUILD)/sse_tile
 TOP := $(GRADE_BUILD)/sse_top
 STAMPS := $(GRADE_BUILD)/stamps
+
+# sign-off configurations and result folders of the grade
+TILE_CONFIG := signoff/sse_tile$(if $(GRADE),_$(GRADE)).toml
+TOP_CONFIG := signoff/sse_top$(if $(GRADE),_$(GRADE)).toml
+SIGNOFF_OUT := $(GRADE_BUILD)/signoff
 PLATFORM_LEF := $(PLATFORM_DIR)/lef
 
 # rtl files as the design descriptions list them
@@ -100,10 +107,10 @@ $(TOP)/6_final.odb: $(TOP)/5_route.odb $(call stamp,top_final,$(FLOW_LIB) flow/s
 
 # sign-off's early checks on the placed designs
 early-tile: $(TILE)/3_place.odb
-	signoff run signoff/sse_tile.toml --early $(TILE)/placed.def
+	signoff run $(TILE_CONFIG) --early $(TILE)/placed.def
 
 early-top: $(TOP)/3_place.odb
-	signoff run signoff/sse_top.toml --early $(TOP)/placed.def
+	signoff run $(TOP_CONFIG) --early $(TOP)/placed.def
 
 # pictures of the final layouts, by OpenROAD from the DEF
 picture = QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_LEFS='$(1)' PICTURE_DEF=$(2) \
@@ -126,8 +133,8 @@ check-floorplan: $(TILE)/3_place.odb $(TOP)/3_place.odb
 	python3 scripts/check_floorplan.py --tile $(TILE) --top $(TOP)
 
 bench:
-	signoff run signoff/sse_tile.toml --only lock,design,bench --out build/signoff/bench_tile
-	signoff run signoff/sse_top.toml --only lock,design,bench --out build/signoff/bench_top
+	signoff run $(TILE_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/bench_tile
+	signoff run $(TOP_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/bench_top
 
 # unit benches of the engine, tile, scheduler, vector store and periphery
 unit: engine-unit

@@ -31,7 +31,7 @@ $(TILE)/scan_chains.txt: | $(TILE)/3_place.odb ;
 $(TOP)/scan_chains.txt: | $(TOP)/3_place.odb ;
 
 # views handed on, named after their block, each level in a folder of its own
-HANDOFF := build/handoff
+HANDOFF := $(GRADE_BUILD)/handoff
 VIEW_CORNERS := slow typical fast
 VIEW_MODES := func shift
 handed = $(addprefix $(HANDOFF)/$(1)/$(1),.odb .def .v .spef .gds .lef $(VIEW_CORNERS:%=_%.lib)) \
@@ -164,7 +164,7 @@ check_level = \
 
 # the hand-off constraints of each mode in a fresh timer session, with the handed netlist and parasitics: the worst
 # slack of each port group within 0.5 ps of sign-off's at the corner that resolved them; level, Liberty, groups
-HANDOFF_SIGNOFF ?= build/signoff
+HANDOFF_SIGNOFF ?= $(SIGNOFF_OUT)
 TILE_PORT_GROUPS := snap='snap_*' control='ctl_* tile_id*' broadcast='bcast_*' park='park_*' exchange='xchg_*' \
   scan='scan_* test_mode'
 TOP_PORT_GROUPS := snapshot_in='snap_in_*' result_out='res_out_*' ring='ring_in ring_en ring_update ring_out' \

@@ -1,7 +1,7 @@
 # inputs and output
-MEASURE ?= build/measure
-MEASURE_TILE ?= build/sse_tile
-MEASURE_TOP ?= build/sse_top
+MEASURE ?= $(GRADE_BUILD)/measure
+MEASURE_TILE ?= $(TILE)
+MEASURE_TOP ?= $(TOP)
 MEASURE_TIMEOUT ?= 3600
 
 # parasitics, from the flow's final.spef where there is one
@@ -70,8 +70,8 @@ cell-check-bad: $(MEASURE_TILE)/6_final.odb $(MEASURE_TOP)/6_final.odb
 # DEF: the layout tool's own analysis read 1.45% on the layout of p25 where sign-off read 2.26%, because
 # it draws a block's current differently, and OpenROAD's reads as sign-off does (2.26%).
 DROP_DEF ?= $(MEASURE_TOP)/placed.def
-DROP_POWER ?= build/signoff/sse_top/power/instances.tsv
-DROP_TILE_REPORT ?= build/signoff/sse_tile/report.json
+DROP_POWER ?= $(SIGNOFF_OUT)/sse_top/power/instances.tsv
+DROP_TILE_REPORT ?= $(SIGNOFF_OUT)/sse_tile/report.json
 DROP_SRAM_MW ?= fakeram7_256x256 8.0 fakeram_256x64 3.0 fakeram7_128x64 0.3
 DROP_OUT ?= $(MEASURE)/drop_$(basename $(notdir $(DROP_DEF)))
 

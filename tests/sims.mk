@@ -1,5 +1,5 @@
-SIM_BUILD ?= build/sims
-SCAN_NETLISTS ?= build
+SIM_BUILD ?= $(GRADE_BUILD)/sims
+SCAN_NETLISTS ?= $(GRADE_BUILD)
 SCAN_BROKEN_CHAIN ?= 64
 SCAN_BUILD = $(SIM_BUILD)/scan
 RESET_BUILD = $(SIM_BUILD)/reset_x
@@ -9,7 +9,7 @@ KIT_SEQUENTIAL_CELLS = $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SE
 
 # scan shift through every chain of the final netlists
 scan_run = python3 tests/scan/run.py --tile $(SCAN_NETLISTS)/sse_tile --top $(SCAN_NETLISTS)/sse_top \
-  --build $(1) --platform $(PLATFORM_DIR) --sim '$(call simulate_netlist,$(1)/files.f,scan_tb,1,$(1)/cells.v)'
+  --build $(1) --platform $(PLATFORM_DIR) --sim '$(call simulate_netlist,$(1)/files.f,scan_tb,1,$(1)/cells.v)$(GRADE_SIM_DEFINES)'
 
 scan-shift:
 	$(call scan_run,$(SCAN_BUILD)/shift)
@@ -18,9 +18,9 @@ scan-shift-bad:
 	$(call scan_run,$(SCAN_BUILD)/broken) --break-chain $(SCAN_BROKEN_CHAIN)
 
 # four-state reset of the RTL, or of the final netlists in RESET_NETLISTS/sse_tile and RESET_NETLISTS/sse_top
-reset_rtl = --sim '$(call simulate_cells,$(1)/files.f,reset_x_tb,1,$(KIT_SEQUENTIAL_CELLS))'
+reset_rtl = --sim '$(call simulate_cells,$(1)/files.f,reset_x_tb,1,$(KIT_SEQUENTIAL_CELLS))$(GRADE_SIM_DEFINES)'
 reset_netlists = --netlists $(RESET_NETLISTS) --platform $(PLATFORM_DIR) \
-  --sim '$(call simulate_netlist,$(1)/files.f,reset_x_tb,1,$(1)/cells.v)'
+  --sim '$(call simulate_netlist,$(1)/files.f,reset_x_tb,1,$(1)/cells.v)$(GRADE_SIM_DEFINES)'
 reset_run = python3 tests/reset_x/run.py --build $(1) $(if $(RESET_NETLISTS),$(reset_netlists),$(reset_rtl))
 
 reset-x:

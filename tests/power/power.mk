@@ -1,5 +1,5 @@
-POWER_FROM ?= build
-POWER_DIR ?= build/power
+POWER_FROM ?= $(GRADE_BUILD)
+POWER_DIR ?= $(GRADE_BUILD)/power
 POWER_TOP := $(POWER_FROM)/sse_top
 POWER_TILE := $(POWER_FROM)/sse_tile
 POWER_RUNS := idle quarter workload
@@ -20,7 +20,7 @@ $(POWER_DIR)/rtl/files.f: design.json
 	echo "-v $(POWER_GATE)" >> $@
 
 $(POWER_DIR)/rtl/%.log: $(POWER_DIR)/rtl/files.f $(call stamp,power_rtl,$(TOP_RTL) $(POWER_BENCH))
-	$(call simulate,$<,sse_tb,1) +test=$* +period_ns=$(POWER_PERIOD) > $@.part 2>&1
+	$(call simulate,$<,sse_tb,1)$(GRADE_SIM_DEFINES) +test=$* +period_ns=$(POWER_PERIOD) > $@.part 2>&1
 	python3 tests/power/bench_window.py $@.part $*
 	mv $@.part $@
 
