@@ -26,9 +26,14 @@ package sse_pkg;
   localparam int PARK_ENTRY_W = 5;
   localparam int PARK_ADDR_W = PARK_ENTRY_W + 2;
 
-  // scan
+  // scan: chains of at most 2,000 flops; a tile of two engines has 14,355 flops and one of three 17,635,
+  // and the top's own flops take 16 chains of their own
+`ifdef SSE_TILE_ENGINES
+  localparam int TILE_SCAN_CHAINS = (`SSE_TILE_ENGINES <= 2) ? 8 : 7 + `SSE_TILE_ENGINES;
+`else
   localparam int TILE_SCAN_CHAINS = 8;
-  localparam int TOP_SCAN_CHAINS = 80;
+`endif
+  localparam int TOP_SCAN_CHAINS = 8 * TILE_SCAN_CHAINS + 16;
 
   // frame length for a given number of engines
   function automatic int frame_cycles(input int engines);

@@ -67,7 +67,7 @@ def main():
         return 1
 
     # simulation
-    files = [ROOT / path for path in SRAM_MODELS] + [tile / "final.v", netlist, HERE / "scan_tb.sv"]
+    files = [ROOT / "rtl/sse_pkg.sv"] + [ROOT / path for path in SRAM_MODELS] + [tile / "final.v", netlist, HERE / "scan_tb.sv"]
     (build / "files.f").write_text("".join(f"{path}\n" for path in files))
     name = "broken" if options.break_chain is not None else "shift"
     log = build / f"{name}.log"

@@ -3,8 +3,8 @@ module scan_tb;
   timeunit 1ns;
   timeprecision 1ps;
 
-  localparam int SCAN_CHAINS = 80;
-  localparam int RING_CHAIN = 79;
+  localparam int SCAN_CHAINS = sse_pkg::TOP_SCAN_CHAINS;
+  localparam int RING_CHAIN = SCAN_CHAINS - 1;
   localparam real PERIOD_NS = 10.0;
 
   // bits shifted beyond the longest chain, every one of them compared on every chain
