@@ -7,6 +7,37 @@ set ::clock_tree_built 1
 read_constraints layout
 set_propagated_clock [all_clocks]
 set_wire_values
+
+# Nets that the router left with a marker lose their wires and are routed again before anything is
+# extracted, since extraction keeps no parasitics on a layout with a short (one M6 short in the spine of
+# the three-engine top). A clean route has no marker and skips this.
+set marked_nets {}
+set report [open $build/route_drc.rpt]
+foreach line [split [read $report] \n] {
+  foreach {- name} [regexp -all -inline {net:(\S+)} $line] {
+    if {$name ni $marked_nets} {
+      lappend marked_nets $name
+    }
+  }
+}
+close $report
+if {[llength $marked_nets] > 0} {
+  puts "eco: routing again [llength $marked_nets] nets with router markers: $marked_nets"
+  remove_fillers
+  set_routing_layers -signal $signal_layers -clock $clock_layers
+  global_route -start_incremental
+  foreach name $marked_nets {
+    set wire [[[ord::get_db_block] findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $build/reroute_drc.rpt -droute_time_limit 1800
+  filler_placement $fillers
+  global_connect
+}
+
 extract_to_timer $build/5_route.spef
 report_stage 5_route_extracted
 
