@@ -40,9 +40,9 @@ its place in the fold from its ``tile_id`` input.
    * - Snapshots a bank
      - 240 (8 pulses of 30 cells)
    * - Engines a tile (``TILE_ENGINES``)
-     - 2 (3 also passes the testbench, 4 does not)
+     - 2 in release 1.x, 3 in the faster grade
    * - Frame, QR rate
-     - 9 cycles, one snapshot a frame
+     - 9 cycles at two engines, 6 at three, one snapshot a frame
    * - Jacobi
      - 8 sweeps of 16 steps, about 16,470 cycles a solved cell
    * - SRAMs
@@ -56,7 +56,10 @@ its place in the fold from its ``tile_id`` input.
    * - Registers
      - 14,355 a tile, 18,133 in the top, 132,973 in the block
 
-The design is built with two engines a tile. Four were intended, which give a
+The figures of the table other than the engine count and the frame are those
+of release 1.x. The faster grade is given under Grades below.
+
+Release 1.x is built with two engines a tile. Four were intended, which give a
 5-cycle frame, but the first synthesis at four engines (run ``t1-synth``) gave a
 tile of 117,027 cells and 17,670 registers (15,574 um2 of cells, about 177 x
 132 um at 68% utilization). That is 1.7 times the tile's cell budget of 70,000
@@ -71,6 +74,50 @@ At three engines every testbench run passes at 6 cycles a snapshot, but at four
 the result values are wrong, because a factor row move can reach the tile after
 the new cell's first boundary operation has read the entry
 (``runs/bench_engines.rst``), so four engines need RTL work first. The size of each level by unit is given under Floorplan.
+
+Grades
+~~~~~~
+
+One build setting, the make variable ``ENGINES``, sets the engine count of every
+tile (the macro ``SSE_TILE_ENGINES`` of ``sse_timing_pkg``) and so selects the
+grade. Two engines, the default, build release 1.x into ``build/``, to the same
+netlists and layouts as release 1.0. Any other count builds into ``build/eN``
+with its own sign-off configurations (``signoff/sse_tile_eN.toml`` and
+``signoff/sse_top_eN.toml``). Every setting that a grade changes follows from
+the engine count, with the values of release 1.x at two engines. The levels,
+modules, clocks, modes, ports and budgets are the same in every grade.
+
+.. list-table:: Grades
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Item
+     - Release 1.x
+     - Faster grade
+     - Four engines (not built)
+   * - Engines a tile, frame
+     - 2, 9 cycles
+     - 3, 6 cycles
+     - 4, 5 cycles
+   * - Tile, synthesized cells
+     - 83,633
+     - 101,308
+     - 107,727 at best (gate 105,000)
+   * - Top's own synthesized cells
+     - 79,200
+     - 82,302
+     -
+   * - Park port reserved by row moves
+     - 40 of 72 cycles
+     - 40 of 48 cycles
+     - 40 of 40 cycles
+
+Four engines are not built. Three synthesis attempts left the tile above the
+105,000 cells that sign-off's size check allows (``runs/tile_e4_area.rst``), and
+the row moves of the present scheduler reserve the park port for every cycle
+between two cell changes, so their waits grow without bound
+(``runs/row_moves.rst``). The faster grade therefore has three engines, which
+the requirements accept, and sustains one snapshot every 6 cycles.
 
 The ports, the ring word and the handshake rules are specified in the `Interface
 <interface.rst>`__ document. The bit-true arithmetic of the engines is specified
@@ -1105,6 +1152,29 @@ units, which truncates the term to zero. The outline therefore rests on the
 synthesized area alone, and the 12% allowance holds the scan flops. At four
 engines the tile would have been about 177 x 132 um (run ``t1-synth``), and the
 first estimate, with about 35,000 cells a tile, was 99 x 74 um.
+
+The faster grade counts the scan growth in floating point and allows 3% for
+the cells of placement, the clock tree and repair. Release 1.x keeps its
+outline, so the two-engine build is unchanged.
+
+.. list-table:: Tile outline of the faster grade (three engines)
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Step
+     - Value
+   * - Synthesized cell area
+     - 14,258.9 um2 (101,308 cells, 17,635 registers)
+   * - Scan growth
+     - 1,285.6 um2
+   * - Core area A
+     - (14,258.9 + 1,285.6) x 1.03 / 0.68 = 23,545.1 um2
+   * - Core, rounded up to whole sites and rows
+     - 165.726 x 142.290 um, 23,581.2 um2
+   * - Die, with a 1.08 um margin
+     - 167.886 x 144.450 um
+   * - Cells in the core
+     - 68.5% placed (16,142.3 um2)
 
 Tile pins
 ~~~~~~~~~

@@ -1,4 +1,6 @@
-include = ["signoff/sse_top_e3.limits.toml", "signoff/sse_top_common.toml"]
+# the bumps' feed points come from the floorplan stage (build/e3/sse_top/bump_sources.toml), and CI holds this
+# copy equal to it
+include = ["signoff/sse_top_e3.limits.toml", "signoff/sse_top_e3_bumps.toml", "signoff/sse_top_common.toml"]
 design = "designs/sse_top_e3.json"
 patience = 3
 
