@@ -1,6 +1,7 @@
 SIM_BUILD ?= $(GRADE_BUILD)/sims
 SCAN_NETLISTS ?= $(GRADE_BUILD)
-SCAN_BROKEN_CHAIN ?= 64
+# the first chain of spine flops alone, after the tiles' chains (8 a tile at two engines, 7 + ENGINES above)
+SCAN_BROKEN_CHAIN ?= $(if $(GRADE),$(shell echo $$((8 * (7 + $(ENGINES))))),64)
 SCAN_BUILD = $(SIM_BUILD)/scan
 RESET_BUILD = $(SIM_BUILD)/reset_x
 KIT_SEQUENTIAL_CELLS = $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_*.v)
@@ -21,7 +22,8 @@ scan-shift-bad:
 reset_rtl = --sim '$(call simulate_cells,$(1)/files.f,reset_x_tb,1,$(KIT_SEQUENTIAL_CELLS))$(GRADE_SIM_DEFINES)'
 reset_netlists = --netlists $(RESET_NETLISTS) --platform $(PLATFORM_DIR) \
   --sim '$(call simulate_netlist,$(1)/files.f,reset_x_tb,1,$(1)/cells.v)$(GRADE_SIM_DEFINES)'
-reset_run = python3 tests/reset_x/run.py --build $(1) $(if $(RESET_NETLISTS),$(reset_netlists),$(reset_rtl))
+reset_run = python3 tests/reset_x/run.py --build $(1)$(addprefix $(space)--define$(space),$(GRADE_DEFINES)) \
+  $(if $(RESET_NETLISTS),$(reset_netlists),$(reset_rtl))
 
 reset-x:
 	$(call reset_run,$(RESET_BUILD)/$(if $(RESET_NETLISTS),netlist_)reset)

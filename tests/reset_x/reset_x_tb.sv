@@ -29,7 +29,7 @@ module reset_x_tb;
   timeunit 1ns;
   timeprecision 1ps;
 
-  localparam int SCAN_CHAINS = 80;
+  localparam int SCAN_CHAINS = sse_pkg::TOP_SCAN_CHAINS;
   localparam real PERIOD_NS = 0.709;
   localparam real HIGH_NS = 0.354;
   localparam real RING_PERIOD_NS = 10.0;

@@ -27,7 +27,7 @@ def gate_cell():
 
 
 # every clock gate of the elaborated RTL, listed by Yosys with the kit cell as a black box
-def list_gates(files, build):
+def list_gates(files, build, defines):
     cell, pins = gate_cell()
     stub = build / "gate_cell_stub.v"
     directions = ["output" if pin.startswith("GCLK") else "input" for pin in pins]
@@ -35,7 +35,7 @@ def list_gates(files, build):
                     + ", ".join(f"{direction} {pin}" for direction, pin in zip(directions, pins)) + ");\nendmodule\n")
     listing = build / "gates.txt"
     listing.unlink(missing_ok=True)
-    script = (f"read_slang {stub} " + " ".join(str(path) for path in files)
+    script = (f"read_slang {stub} " + "".join(f"-D {define} " for define in defines) + " ".join(str(path) for path in files)
               + f"; hierarchy -top sse_top; select -write {listing} t:{cell}")
     with open(build / "gates.log", "w") as output:
         code = subprocess.call(["yosys", "-q", "-p", script], stdout=output, stderr=subprocess.STDOUT, cwd=ROOT)
@@ -84,6 +84,8 @@ def main():
                                            "instead of the RTL")
     parser.add_argument("--platform", help="platform folder with the cell models, for --netlists")
     parser.add_argument("--timeout", type=float, default=600.0, help="seconds the simulation may take")
+    parser.add_argument("--define", action="append", default=[], metavar="NAME=VALUE",
+                        help="macro of the grade, as the simulator command sets it")
     options = parser.parse_args()
 
     build = pathlib.Path(options.build).resolve()
@@ -103,9 +105,10 @@ def main():
                 raise ValueError("--netlists needs --platform")
             count, design_files, binds = netlist_gates(pathlib.Path(options.netlists).resolve(), options.platform,
                                                        build)
+            design_files = [ROOT / "rtl/sse_pkg.sv"] + design_files
             print(f"clock-gate cells in the netlists: {count}")
         else:
-            count = len(list_gates(srams + rtl, build))
+            count = len(list_gates(srams + rtl, build, options.define))
             design_files, binds = rtl, HERE / "bind_rtl.sv"
             print(f"clock gates in the RTL: {count}, listed in {build / 'gates.txt'}")
     except ValueError as error:

@@ -66,6 +66,9 @@ def main():
     if not (build / "chains.txt").exists():
         return 1
 
+    # chains that the flow stitched at the top
+    chain_count = sum(1 for line in (top / "scan_chains.txt").read_text().splitlines() if line.strip())
+
     # simulation
     files = [ROOT / "rtl/sse_pkg.sv"] + [ROOT / path for path in SRAM_MODELS] + [tile / "final.v", netlist, HERE / "scan_tb.sv"]
     (build / "files.f").write_text("".join(f"{path}\n" for path in files))
@@ -94,7 +97,7 @@ def main():
         if traced != 0:
             print("scan: FAIL, the netlist trace disagrees with the flow's chain files")
             return 1
-        if not passed or len(rows) != 80 or any(result != "pass" for result in rows.values()):
+        if not passed or len(rows) != chain_count or any(result != "pass" for result in rows.values()):
             print("scan: FAIL")
             return 1
         print("scan: PASS")
@@ -102,7 +105,7 @@ def main():
 
     # a broken netlist passes only where the simulation caught the broken chain and no other
     failing = sorted(chain for chain, result in rows.items() if result != "pass")
-    if retraced != 0 and not passed and code != 0 and len(rows) == 80 and failing == [options.break_chain]:
+    if retraced != 0 and not passed and code != 0 and len(rows) == chain_count and failing == [options.break_chain]:
         print(f"scan: broken chain {options.break_chain} caught, as expected")
         return 0
     print(f"scan: the broken netlist was not caught as expected (failing chains: {failing or 'none'})")
