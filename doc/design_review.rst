@@ -249,11 +249,14 @@ entry. Entries marked planned have no run yet.
        the delays grow to 397 cycles and 524 moves are never sent.
      - high
      - The move window is derived from the engine count in the timing
-       package, and every move reaches the tile before the new cell's first
-       read for every engine count from two to five.
-     - ``make engines-trace`` at two, three and four engines: no write that
-       differs from the model, no late or unsent move, least spare printed.
-       The testbench at the grade's engine count.
+       package. At four engines the row moves reserve the park port for all
+       40 cycles between two cell changes, so no move timing alone can fix
+       them, and four engines are not built. At three engines the window is
+       12 cycles against waits of 0 to 5. No static bound is proved, and the
+       case stays open (``runs/row_moves.rst``).
+     - ``make engines-trace`` at two and three engines in CI: no write that
+       differs from the model, no late or unsent move, least spare 38 and 7
+       cycles. The testbench at three engines, 11 of 11 runs.
 
 Departures from the plan
 ------------------------
