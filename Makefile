@@ -38,7 +38,7 @@ SRAMS := fakeram7_256x256 fakeram_256x64 fakeram7_128x64
 
 .PHONY: synth-tile floorplan-tile place-tile cts-tile route-tile final-tile views-tile early-tile
 .PHONY: synth-top floorplan-top place-top cts-top route-top final-top early-top
-.PHONY: equiv-tile equiv-top picture-tile picture-top check-floorplan bench unit model signoff ci clean
+.PHONY: equiv-tile equiv-top picture-tile picture-top check-floorplan bench unit model signoff signoff-grade ci clean
 
 # tile synthesis
 synth-tile: $(TILE)/synth.v
@@ -146,20 +146,30 @@ unit: engine-unit
 model:
 	python3 -m model.accuracy
 
-# every level from a clean checkout to GDS, the whole sign-off at each level and the project's own checks;
-# every step runs, and the target fails if any of them failed. The power simulation runs beside the tile's
+# every level of both grades from a clean checkout to GDS. The faster grade gets the whole sign-off at each
+# level and the project's own checks; release 1.x is built to GDS and its layouts compared with release 1.0's.
+# Every step runs, and the target fails if any of them failed. The power simulation runs beside the tile's
 # sign-off, since the top's run alone peaks near 30 GB.
-OWN_CHECKS := scan-shift reset-x flat-timing clock-check cell-check layout-hashes
+FAST_ENGINES := 3
+OWN_CHECKS := scan-shift reset-x flat-timing clock-check cell-check
 SIGNOFF_ARGS ?= -j 6
 signoff:
-	$(MAKE) final-tile views-tile gds-tile final-top gds-top
 	status=0; \
-	signoff run signoff/sse_tile.toml $(SIGNOFF_ARGS) --out build/signoff/sse_tile > build/signoff_tile.log 2>&1 & \
+	$(MAKE) ENGINES=2 final-tile views-tile gds-tile final-top gds-top || status=1; \
+	$(MAKE) ENGINES=2 layout-hashes || status=1; \
+	$(MAKE) ENGINES=$(FAST_ENGINES) signoff-grade || status=1; \
+	exit $$status
+
+signoff-grade:
+	$(MAKE) final-tile views-tile gds-tile final-top gds-top
+	mkdir -p $(SIGNOFF_OUT)
+	status=0; \
+	signoff run $(TILE_CONFIG) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/sse_tile > $(GRADE_BUILD)/signoff_tile.log 2>&1 & \
 	tile=$$!; \
 	$(MAKE) power || status=1; \
 	wait $$tile || status=1; \
-	cat build/signoff_tile.log; \
-	signoff run signoff/sse_top.toml $(SIGNOFF_ARGS) --out build/signoff/sse_top || status=1; \
+	cat $(GRADE_BUILD)/signoff_tile.log; \
+	signoff run $(TOP_CONFIG) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/sse_top || status=1; \
 	for check in $(OWN_CHECKS); do $(MAKE) $$check || status=1; done; \
 	exit $$status
 

@@ -124,7 +124,7 @@ syn-e4-a2,sse_tile,86e7ce7 (ENGINES=4),synthesis attempt 2: attempt 1 and regist
 syn-e4-a3,sse_tile,86e7ce7 (ENGINES=4),synthesis attempt 3: attempt 2 at effort max: 107727 cells (107202 logic); internal +0.9 ps; above the 105000 gate,-46,,,,,15527.8,107727,tile_e4_area.rst
 syn-e3-base,sse_tile,86e7ce7 (ENGINES=3),synthesis at release settings: 101308 cells; size check sz-e3-base passes; internal +0.2 ps,-56,,,,,14258.9,101308,tile_e4_area.rst
 fl-e3-t0,sse_tile,bc5f77f (ENGINES=3; 8 scan ports),flow to final: routed with no marker; floorplan check fails chains of 2205 flops,7.6,0,5.7,,0,23581.2,194664,grade_e3.rst
-fl-e3-p0,sse_top,ce1c641 (ENGINES=3; on the tile of fl-e3-t0),flow to routing: one M6 short left by the router; the ECO's extraction refused it; cleared by the ECO's reroute of marked nets (1d408ab),3.0,0,-15.9,,1,275804.4,356927,grade_e3.rst
+fl-e3-p0,sse_top,52d5121 (ENGINES=3; on the tile of fl-e3-t0),flow to routing: one M6 short left by the router; the ECO's extraction refused it; cleared by the ECO's reroute of marked nets (1d408ab),3.0,0,-15.9,,1,275804.4,356927,grade_e3.rst
 fl-e3,sse_tile,f50f50f RTL and 1d408ab flow (ENGINES=3; 6 threads),flow to final and GDS: no router marker,7.0,0,5.0,,0,23656.7,199631,grade_e3.rst
 fl-e3,sse_top,f50f50f RTL and 1d408ab flow (ENGINES=3; 8 threads),flow to final and GDS: no router marker; two ECO rounds,13.6,0,3.7,,0,276514.3,358448,grade_e3.rst
 so-e3-tile1,sse_tile,fl-e3,signoff run (whole): 26 checks pass; FAIL on record only (no row for sse_tile_e3 yet); drop 0.256%; 77.74 mW,10.8,0,1.2,,0,24327.7,114317,grade_e3.rst
