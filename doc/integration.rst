@@ -161,6 +161,11 @@ bit. Coordinates count from the lower left corner of the die.
      - M5 (52 bits), M7 (28 bits)
      - 314.9 to 322.5
 
+The positions above are those of release 1.x. The faster grade (three
+engines a tile) has a block of 688.716 x 423.630 um and 96 scan ports on each
+side of the scan interface. Its pin positions follow from the same floorplan
+script and are read from its own LEF, which its hand-off will carry.
+
 ``clk``, ``rst_n``, the ring pins and ``scan_out`` sit at the centre of the
 south edge, about the gap between tiles 6 and 5 (x 316.6 to 320.5 um), where
 their wires reach the spine. ``scan_en``, ``test_mode`` and ``scan_in`` are

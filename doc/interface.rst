@@ -143,14 +143,14 @@ external delay of 3 ns (30% of the 10 ns period), and the ring ports keep 5 ns.
      - holds every clock gate open and has no other use, 0 in ``func``
    * - ``scan_in``
      - in
-     - 80
-     - ``clk``, ``ring_clk`` for bit 79
+     - 80 (96 in the faster grade)
+     - ``clk``, ``ring_clk`` for the last bit
      - 30% of the clock's period
      - scan chain inputs, chain k from ``scan_in[k]`` to ``scan_out[k]``
    * - ``scan_out``
      - out
-     - 80
-     - ``clk``, ``ring_clk`` for bit 79
+     - 80 (96 in the faster grade)
+     - ``clk``, ``ring_clk`` for the last bit
      - 30% of the clock's period
      - scan chain outputs
 
@@ -684,12 +684,12 @@ channel get the other 70%. All ports are on the tile's spine edge and on
      - holds every clock gate of the tile open
    * - ``scan_in``
      - in
-     - 8 (``TILE_SCAN_CHAINS``)
+     - ``TILE_SCAN_CHAINS``: 8, 10 in the faster grade
      - 30%
      - scan chain inputs
    * - ``scan_out``
      - out
-     - 8 (``TILE_SCAN_CHAINS``)
+     - ``TILE_SCAN_CHAINS``: 8, 10 in the faster grade
      - 30%
      - scan chain outputs
 
