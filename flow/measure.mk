@@ -81,6 +81,6 @@ drop-top: $(DROP_DEF) $(MEASURE_TOP)/bump_sources.toml flow/lib/drop.tcl
 	tile_mw=$$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["figures"]["power_mw"])' $(DROP_TILE_REPORT)) && \
 	DROP_DEF=$(DROP_DEF) DROP_POWER=$(DROP_POWER) DROP_MACRO_MW="sse_tile $$tile_mw $(DROP_SRAM_MW)" \
 	  DROP_SOURCES=$(MEASURE_TOP)/bump_sources.toml DROP_VOLTS=0.7 DROP_OUT=$(DROP_OUT) \
-	  FLOW_BLOCK=sse_top FLOW_THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  FLOW_BLOCK=sse_top FLOW_BUILD=$(GRADE_BUILD) FLOW_ENGINES=$(ENGINES) FLOW_THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
 	  openroad -no_splash -exit flow/lib/drop.tcl > $(DROP_OUT)/drop.log 2>&1
 	grep "^drop:\|Percentage drop" $(DROP_OUT)/drop.log
