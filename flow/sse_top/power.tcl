@@ -30,16 +30,16 @@ add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
 # the default via arrays between these layers break the deck's cut spacing
 add_pdn_connect -grid top -layers {M6 M7} -cut_pitch {0.34 0.08}
-# sparser cut arrays where the meshes cross keep the via count near that of the old grid
-add_pdn_connect -grid top -layers {M7 M8} -cut_pitch {0.2 0.2}
-add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.4 0.4}
+# cut arrays where the meshes cross follow the grade (setup.tcl)
+add_pdn_connect -grid top -layers {M7 M8} {*}$m7_m8_cuts
+add_pdn_connect -grid top -layers {M8 M9} {*}$m8_m9_cuts
 
 # tiles: the tiles route only up to M6, so M7 runs dense over them, every 2.7 um a net as the tiles' M6
 # supply pins do, and each crossing gets its via array
 define_pdn_grid -name tiles -macro -cells sse_tile -voltage_domains CORE
 add_pdn_stripe -grid tiles -layer M7 -width 0.544 -spacing 0.806 -pitch 2.7 -offset 0.5
 add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch {0.34 0.08}
-add_pdn_connect -grid tiles -layers {M7 M8} -cut_pitch {0.2 0.2}
+add_pdn_connect -grid tiles -layers {M7 M8} {*}$m7_m8_cuts
 
 # SRAMs: their M4 supply pins meet M5 straps run over them
 define_pdn_grid -name srams -macro -cells {fakeram7_256x256 fakeram_256x64 fakeram7_128x64} \

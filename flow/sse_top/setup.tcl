@@ -1,4 +1,7 @@
 set top_module sse_top
+
+# the grade: engines a tile, two in release 1.x
+set engines [expr {[info exists ::env(FLOW_ENGINES)] ? $::env(FLOW_ENGINES) : 2}]
 set tile_build [file join [file dirname $build] sse_tile]
 set sram_masters {fakeram7_256x256 fakeram_256x64 fakeram7_128x64}
 set macro_lefs [lmap master $sram_masters {file join $platform lef $master.lef}]
@@ -32,6 +35,16 @@ set bump_nets {VDD VSS}
 # strap that the kit allows on these layers
 set mesh_width 2.0
 set mesh_straps 16
+# Cut arrays from M7 to M8 and from M8 to M9. Release 1.x keeps sparse arrays, which held the via count
+# near that of its first grid. A tile of three engines draws 77.7 mW against 57.0, and full arrays take
+# the drop estimate of its placed top from 2.11% to 1.79% (VDD).
+if {$engines == 2} {
+  set m7_m8_cuts {-cut_pitch {0.2 0.2}}
+  set m8_m9_cuts {-cut_pitch {0.4 0.4}}
+} else {
+  set m7_m8_cuts {}
+  set m8_m9_cuts {}
+}
 
 # layers
 set signal_layers M2-M7
