@@ -118,8 +118,82 @@ On the final netlists and parasitics of ``fl-e3``:
   (32.1%), no SRAM enabled while idle, 705.0 mW with the SRAMs by their
   enabled share (an estimate on the SRAMs' stated values).
 
+Sign-off of the top
+-------------------
+
+``so-e3-top1`` (``signoff run signoff/sse_top_e3.toml -j 6 --record``) passed
+27 checks, among them slack (setup +12.1 ps and hold +8.8 ps at SS, hold +20.9
+ps at SS and +8.8 ps at FF in func), clocks, electrical, DRC (594 of 2,967
+windows), LVS, equivalence, gatesim, crossings, coverage (99.64% of lines,
+99.32% of branches) and mutants (90% and 85%, 76.7% of the first draw by the
+main bench alone). Its power on the workload window is 777.0 mW, with each tile
+at the 77.74 mW of its own run and the SRAMs at the limits' figures. It wrote
+the grade's first rows into ``runs/signoff.csv``. It failed two checks:
+
+::
+
+  FAIL  ir           1 of 2 items passed, 1754 s
+          fail drop/VDD: 2.2543 % (at most 2), 15.8 mV at clkbuf_leaf_269__022508_ (517.752, 270.27)
+  FAIL  levels       0 of 1 items passed, 0 s
+          fail sse_tile: /var/cache/kiskadee/build/e3/signoff/sse_tile/report.json says FAIL
+
+The levels check follows the tile's record miss above. The drop has two parts.
+The tiles themselves read up to 2.14% (``u_tile3``): each draws 77.74 mW
+against 56.96 mW at two engines, and the grid of release 1.x, which gave 1.54%,
+scales to about 2.1%. The worst point, 2.25%, is a cluster of four clock leaf
+buffers in the top rows of bank B's pin channel, a strip 3.94 um wide between
+the two macros. Those rows end at the macros' halos and take VDD from one M5
+strap through about 2 um of M1 and M2 rail.
+
+Top grid of the faster grade
+----------------------------
+
+The M8 and M9 meshes already use the kit's widest strap (2 um) at the closest
+spacing that it allows for that width, and M7 has no width above 0.544 um in
+the layer's width table, so the straps cannot grow. The cut arrays can. Release
+1.x kept the M7 to M8 and M8 to M9 arrays sparse (0.2 and 0.4 um cut pitch) to
+hold the via count of its first grid. ``make drop-top`` on the placed top,
+with the instance powers of ``so-e3-top1``, compared these grids:
+
+.. list-table:: Drop estimate of the placed top, full load
+   :header-rows: 1
+
+   * - Run, grid
+     - VDD
+     - VSS
+   * - ``gd-e3-base``, release 1.x grid
+     - 2.11%
+     - 1.95%
+   * - ``gd-e3-b``, full M7 to M8 arrays
+     - 2.04%
+     - 1.86%
+   * - ``gd-e3-a``, full M7 to M8 arrays and M7 0.8 um over the tiles
+     - 1.95%
+     - 1.81%
+   * - ``gd-e3-d``, full M7 to M8 and M8 to M9 arrays
+     - 1.79%
+     - 1.62%
+
+Grid ``a`` breaks the M7 width table and was dropped. The sparse M8 to M9
+arrays were the largest single resistance. The faster grade now takes the full
+arrays on both via layers (``flow/sse_top/setup.tcl``), and release 1.x keeps
+its sparse ones, so its layouts do not move. A trial build of the whole top
+with grid ``d`` (``fl-e3-d``: final setup +9.5 ps, hold +1.4 ps by the flow,
+no router marker) was judged by sign-off's power and drop checks
+(``so-e3-gridd``):
+
+::
+
+  PASS  ir           2 of 2 items passed, 1828 s
+
+The drop reads 1.81% on VDD and 1.65% on VSS, both at ``u_tile3``, and the
+clock buffer cluster of bank B's channel is gone, since the clock tree of that
+build placed no leaf buffer there. Nothing in the flow keeps a future tree out
+of those rows.
+
 Not done here
 -------------
 
-The hand-off views of the grade were not built. The whole sign-off of the
-top is recorded below once it has run.
+The hand-off views of the grade were not built. The tile's record row and the
+top's whole sign-off on the grid of ``fl-e3-d`` are still to run, and sign-off's
+DRC of the full cut arrays had not finished when this was written.

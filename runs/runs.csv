@@ -130,3 +130,10 @@ fl-e3,sse_top,f50f50f RTL and 1d408ab flow (ENGINES=3; 8 threads),flow to final 
 so-e3-tile1,sse_tile,fl-e3,signoff run (whole): 26 checks pass; FAIL on record only (no row for sse_tile_e3 yet); drop 0.256%; 77.74 mW,10.8,0,1.2,,0,24327.7,114317,grade_e3.rst
 ms-e3,both,fl-e3,flat timing +7.0 / +5.0 ps; insertion 642.8 ps; skew 96.7 ps; gated 99.26%; SLVT 13.7%; scan 96 chains longest 1765; reset-x pass,7.0,0,5.0,,,,,grade_e3.rst
 pw-e3,sse_top,fl-e3,make power: full 683.9 mW cells (705.0 with SRAMs estimated); idle 2.3%; quarter 32.1%; no SRAM enabled at idle,,,,,,,,grade_e3.rst
+so-e3-top1,sse_top,fl-e3,signoff run --record (whole): 27 checks pass; FAIL ir (VDD 2.254% at a clock buffer cluster in bank B's channel; tiles up to 2.14%) and levels (tile record); 777.0 mW; mutants 90% / 85%,12.1,0,8.8,,0,291760.8,111054,grade_e3.rst
+gd-e3-base,sse_top,fl-e3 placed,make drop-top with so-e3-top1 powers: release 1.x grid: VDD 2.11% VSS 1.95%,,,,,,,,grade_e3.rst
+gd-e3-b,sse_top,trial grid on fl-e3,make drop-top: full M7 to M8 cut arrays: VDD 2.04% VSS 1.86%,,,,,,,,grade_e3.rst
+gd-e3-a,sse_top,trial grid on fl-e3,make drop-top: full M7 to M8 arrays and 0.8 um M7 (outside the width table; dropped): VDD 1.95% VSS 1.81%,,,,,,,,grade_e3.rst
+gd-e3-d,sse_top,trial grid on fl-e3,make drop-top: full M7 to M8 and M8 to M9 arrays: VDD 1.79% VSS 1.62%,,,,,,,,grade_e3.rst
+fl-e3-d,sse_top,trial of the grid now in flow/sse_top (ENGINES=3),flow to final and GDS: no router marker; two ECO rounds,9.5,0,1.4,,0,276514.3,361902,grade_e3.rst
+so-e3-gridd,sse_top,fl-e3-d,signoff run --only power ir drc: power and ir pass (VDD 1.81% VSS 1.65% at u_tile3),,,,,,,,grade_e3.rst
