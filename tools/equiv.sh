@@ -100,7 +100,7 @@ budget_wall_s: $wall
 threads: $threads
 $rule
 JOB
-cp -r "build/$block/stages" "$work/in/stages"
+cp -r "$(dirname "$netlist")/stages" "$work/in/stages"
 cd "$work"
 status=0
 eqcheck --config job.yaml > equiv.log 2>&1 || status=$?
