@@ -185,8 +185,11 @@ no router marker) was judged by sign-off's power and drop checks
 ::
 
   PASS  ir           2 of 2 items passed, 1828 s
+  PASS  drc          3 of 3 items passed, 7751 s
 
-The drop reads 1.81% on VDD and 1.65% on VSS, both at ``u_tile3``, and the
+The DRC deck ran on 594 of the die's 2,967 windows, and the stock-rule markers
+that it does not judge rose from 508,801 to 981,733 with the added cuts. The
+drop reads 1.81% on VDD and 1.65% on VSS, both at ``u_tile3``, and the
 clock buffer cluster of bank B's channel is gone, since the clock tree of that
 build placed no leaf buffer there. Nothing in the flow keeps a future tree out
 of those rows.
@@ -195,5 +198,4 @@ Not done here
 -------------
 
 The hand-off views of the grade were not built. The tile's record row and the
-top's whole sign-off on the grid of ``fl-e3-d`` are still to run, and sign-off's
-DRC of the full cut arrays had not finished when this was written.
+top's whole sign-off on the grid of ``fl-e3-d`` are still to run.
