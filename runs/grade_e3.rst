@@ -194,6 +194,15 @@ clock buffer cluster of bank B's channel is gone, since the clock tree of that
 build placed no leaf buffer there. Nothing in the flow keeps a future tree out
 of those rows.
 
+CI
+--
+
+A dry run of ``.ci/run`` on a clean clone of commit bf4aca7 with an empty HOME
+(``ci-bf4aca7``) passed all 55 steps in 99 minutes. It rebuilt the faster
+grade's tile and top at 8 threads with the same flow figures and instance
+counts as ``fl-e3`` (tile) and ``fl-e3-d`` (top), proved both equal to the RTL,
+and found the two-engine layouts equal to release 1.0's.
+
 Not done here
 -------------
 

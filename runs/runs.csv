@@ -137,3 +137,4 @@ gd-e3-a,sse_top,trial grid on fl-e3,make drop-top: full M7 to M8 arrays and 0.8 
 gd-e3-d,sse_top,trial grid on fl-e3,make drop-top: full M7 to M8 and M8 to M9 arrays: VDD 1.79% VSS 1.62%,,,,,,,,grade_e3.rst
 fl-e3-d,sse_top,trial of the grid now in flow/sse_top (ENGINES=3),flow to final and GDS: no router marker; two ECO rounds,9.5,0,1.4,,0,276514.3,361902,grade_e3.rst
 so-e3-gridd,sse_top,fl-e3-d,signoff run --only power ir drc: all pass (VDD 1.81% VSS 1.65% at u_tile3; DRC on 594 windows),,,,,,,,grade_e3.rst
+ci-bf4aca7,both,bf4aca7 (clean clone; empty HOME),.ci/run: all 55 steps pass in 99 min; two-engine layout hashes equal release 1.0; faster grade tile and top equal to fl-e3 and fl-e3-d,9.5,0,1.4,,0,,,grade_e3.rst
