@@ -148,20 +148,29 @@ model:
 
 # every level of both grades from a clean checkout to GDS. The faster grade gets the whole sign-off at each
 # level and the project's own checks; release 1.x is built to GDS and its layouts compared with release 1.0's.
-# Every step runs, and the target fails if any of them failed. The power simulation runs beside the tile's
-# sign-off, since the top's run alone peaks near 30 GB.
+# Every step runs, and the target fails if any of them failed. Release 1.x is laid out beside the faster
+# grade's layouts with threads of its own, and neither build shares a file with the other. Sign-off starts
+# only when both are done, and the power simulation runs beside the tile's sign-off, since the top's run alone
+# peaks near 30 GB.
 FAST_ENGINES := 3
+RELEASED_THREADS ?= 4
 OWN_CHECKS := scan-shift reset-x flat-timing clock-check cell-check
 SIGNOFF_ARGS ?= -j 6
+LAYOUTS := final-tile views-tile gds-tile final-top gds-top
 signoff:
+	mkdir -p build
 	status=0; \
-	$(MAKE) ENGINES=2 final-tile views-tile gds-tile final-top gds-top || status=1; \
+	$(MAKE) ENGINES=2 THREADS=$(RELEASED_THREADS) $(LAYOUTS) > build/layouts_released.log 2>&1 & \
+	released=$$!; \
+	$(MAKE) ENGINES=$(FAST_ENGINES) $(LAYOUTS) || status=1; \
+	wait $$released || status=1; \
+	cat build/layouts_released.log; \
 	$(MAKE) ENGINES=2 layout-hashes || status=1; \
 	$(MAKE) ENGINES=$(FAST_ENGINES) signoff-grade || status=1; \
 	exit $$status
 
 signoff-grade:
-	$(MAKE) final-tile views-tile gds-tile final-top gds-top
+	$(MAKE) $(LAYOUTS)
 	mkdir -p $(SIGNOFF_OUT)
 	status=0; \
 	signoff run $(TILE_CONFIG) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/sse_tile > $(GRADE_BUILD)/signoff_tile.log 2>&1 & \
