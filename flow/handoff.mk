@@ -58,7 +58,7 @@ $(addprefix $(HANDOFF)/sse_top/sse_top.,def v gds): $(HANDOFF)/sse_top/sse_top.%
 
 # parasitics extracted from the final DEF by OpenROAD with the kit's cut resistances, as sign-off extracts them;
 # the router's own extraction leaves every via at zero ohms
-extract = FLOW_BLOCK=$(1) FLOW_THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) HANDOFF_SPEF=$(2) \
+extract = FLOW_BLOCK=$(1) FLOW_BUILD=$(GRADE_BUILD) FLOW_ENGINES=$(ENGINES) FLOW_THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) HANDOFF_SPEF=$(2) \
   openroad -no_splash -exit flow/lib/handoff_spef.tcl > $(2:.spef=_spef.log) 2>&1
 
 $(HANDOFF)/sse_tile/sse_tile.spef: $(TILE)/final.def flow/lib/handoff_spef.tcl
@@ -91,7 +91,7 @@ $(SLOW_GATED): $(HANDOFF)/timing/asap7sc7p5t_SEQ_%_SS.lib: scripts/gate_liberty.
 	python3 scripts/gate_liberty.py $(NLDM)/asap7sc7p5t_SEQ_$*_SS_nldm_220123.lib $@
 
 # the script writes its file last and then names the reference pins, so a log without them is a failed run
-resolve = FLOW_BLOCK=$(1) FLOW_THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) HANDOFF_MODE=$(2) HANDOFF_LIBS='$(3)' \
+resolve = FLOW_BLOCK=$(1) FLOW_BUILD=$(GRADE_BUILD) FLOW_ENGINES=$(ENGINES) FLOW_THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) HANDOFF_MODE=$(2) HANDOFF_LIBS='$(3)' \
   HANDOFF_DEF=$(HANDOFF)/$(1)/$(1).def HANDOFF_SPEF=$(HANDOFF)/$(1)/$(1).spef HANDOFF_CORNER=$(HANDOFF_CORNER) \
   HANDOFF_OUT=$@ openroad -no_splash -exit flow/lib/handoff_sdc.tcl > $(@:.sdc=.log) 2>&1; \
   grep -q '^references ' $(@:.sdc=.log) || { rm -f $@; echo "$@ not written, see $(@:.sdc=.log)"; exit 1; }
