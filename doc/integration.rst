@@ -162,9 +162,44 @@ bit. Coordinates count from the lower left corner of the die.
      - 314.9 to 322.5
 
 The positions above are those of release 1.x. The faster grade (three
-engines a tile) has a block of 688.716 x 423.630 um and 96 scan ports on each
-side of the scan interface. Its pin positions follow from the same floorplan
-script and are read from its own LEF, which its hand-off will carry.
+engines a tile, release 2.0) has a block of 688.716 x 423.630 um with the same
+pins on the same edges and layers, except that the scan interface has 96
+chains, and the south edge's centre is at x = 344.4 um. The positions of its
+final layout (build ``rel2``) are below, and its hand-off LEF gives each bit.
+
+.. list-table:: Pins of the faster grade
+   :header-rows: 1
+   :widths: 34 10 28 28
+
+   * - Ports
+     - Edge
+     - Layer
+     - Position (um)
+   * - ``snap_in_valid``, ``snap_in_last``, ``snap_in_data``, ``snap_in_ready``
+     - west
+     - M4 (78 bits), M6 (53 bits)
+     - y 235.5 to 252.8
+   * - ``res_out_valid``, ``res_out_last``, ``res_out_data``, ``res_out_ready``
+     - east
+     - M4 (38 bits), M6 (29 bits)
+     - y 219.7 to 272.3
+   * - ``clk``, ``rst_n``
+     - south
+     - M7, M5
+     - x 345.4, 349.3
+   * - ``ring_clk``, ``ring_rst_n``, ``ring_in``, ``ring_en``, ``ring_update``,
+       ``ring_out``
+     - south
+     - M5 and M7
+     - x 333.4 to 342.2
+   * - ``scan_out[95:0]``
+     - south
+     - M5 (62 bits), M7 (34 bits)
+     - x 339.8 to 348.9
+   * - ``scan_in[95:0]``, ``scan_en``, ``test_mode``
+     - south
+     - M5 and M7
+     - x 0.7 to 687.9
 
 ``clk``, ``rst_n``, the ring pins and ``scan_out`` sit at the centre of the
 south edge, about the gap between tiles 6 and 5 (x 316.6 to 320.5 um), where
@@ -264,13 +299,14 @@ pin. Inputs are timed with a BUFx4 driver and outputs with a 4 fF load.
      - 5 ns
      - 0
    * - ``scan_en``, ``test_mode``, ``scan_in[78:0]`` in,
-       ``scan_out[78:0]`` out
+       ``scan_out[78:0]`` out (``[94:0]`` in the faster grade)
      - south
      - ``clk``
      - 213 ps (30%)
      - 3 ns (30%)
      - 0
-   * - ``scan_in[79]`` in, ``scan_out[79]`` out
+   * - ``scan_in[79]`` in, ``scan_out[79]`` out (``[95]`` in the faster
+       grade)
      - south
      - ``ring_clk``
      - 3 ns (30%)
@@ -471,6 +507,11 @@ the eight flops of the four reset synchronizers, which keep an asynchronous
 reset, and the ten flops of the two-flop synchronizers of the ring's crossings.
 Every tile flop is on a chain.
 
+The faster grade has 96 chains. Chain 10t + p (0 to 79) is chain p of tile t,
+of 1,763 or 1,764 flops, with one or two spine flops beside its output (1,765
+flops). Chains 80 to 94 hold the other spine flops on ``clk`` (1,271 or 1,272),
+and chain 95 the ring's 213 flops on ``ring_clk`` (build ``rel2``).
+
 .. list-table:: Test modes
    :header-rows: 1
    :widths: 16 14 14 56
@@ -501,7 +542,8 @@ Hand-off views
 
 ``make handoff`` collects the final views of both levels under
 ``build/handoff``, in a folder for each level (``sse_top``, ``sse_tile``), with
-each file named after its block. Nothing in it is committed.
+each file named after its block. ``make ENGINES=3 handoff`` does the same for
+the faster grade under ``build/e3/handoff``. Nothing in it is committed.
 
 .. list-table::
    :header-rows: 1

@@ -101,7 +101,7 @@ modules, clocks, modes, ports and budgets are the same in every grade.
      - 4, 5 cycles
    * - Tile, synthesized cells
      - 83,633
-     - 101,308
+     - 101,767 (101,308 in the trial with 8 scan ports)
      - 107,727 at best (gate 105,000)
    * - Top's own synthesized cells
      - 79,200
@@ -1164,17 +1164,17 @@ outline, so the two-engine build is unchanged.
    * - Step
      - Value
    * - Synthesized cell area
-     - 14,258.9 um2 (101,308 cells, 17,635 registers)
+     - 14,317.8 um2 (101,767 cells, 17,635 registers, 10 scan ports)
    * - Scan growth
      - 1,285.6 um2
    * - Core area A
-     - (14,258.9 + 1,285.6) x 1.03 / 0.68 = 23,545.1 um2
+     - (14,317.8 + 1,285.6) x 1.03 / 0.68 = 23,634.6 um2
    * - Core, rounded up to whole sites and rows
-     - 165.726 x 142.290 um, 23,581.2 um2
+     - 165.942 x 142.560 um, 23,656.7 um2
    * - Die, with a 1.08 um margin
-     - 167.886 x 144.450 um
+     - 168.102 x 144.720 um
    * - Cells in the core
-     - 68.5% placed (16,142.3 um2)
+     - 68.5% placed (16,208.7 um2)
 
 Tile pins
 ~~~~~~~~~

@@ -138,3 +138,9 @@ gd-e3-d,sse_top,trial grid on fl-e3,make drop-top: full M7 to M8 and M8 to M9 ar
 fl-e3-d,sse_top,trial of the grid now in flow/sse_top (ENGINES=3),flow to final and GDS: no router marker; two ECO rounds,9.5,0,1.4,,0,276514.3,361902,grade_e3.rst
 so-e3-gridd,sse_top,fl-e3-d,signoff run --only power ir drc: all pass (VDD 1.81% VSS 1.65% at u_tile3; DRC on 594 windows),,,,,,,,grade_e3.rst
 ci-bf4aca7,both,bf4aca7 (clean clone; empty HOME),.ci/run: all 55 steps pass in 99 min; two-engine layout hashes equal release 1.0; faster grade tile and top equal to fl-e3 and fl-e3-d,9.5,0,1.4,,0,,,grade_e3.rst
+rel2,both,c96b51a (clean checkout; make signoff; faster grade at 8 threads),release 1.x and faster grade to GDS: release 1.x layout hashes equal release 1.0; faster grade DEFs equal fl-e3 (tile) and fl-e3-d (top); 136 min,9.5,0,1.4,,0,276514.3,361902,release_2.0.rst
+so-e3-tile2,sse_tile,c96b51a (clean checkout; build rel2),make signoff --record: SIGNOFF PASS (26 checks; first record rows); drop 0.256%; 77.74 mW,10.8,0,1.2,,0,24327.7,114317,release_2.0.rst
+so-e3-top2,sse_top,c96b51a (clean checkout; build rel2),make signoff --record: SIGNOFF PASS (29 checks; drop 1.81% / 1.65%; port skew 21.7 ps; 777.7 mW),16.1,0,9.0,,0,291760.8,113346,release_2.0.rst
+ms-c96b51a,both,rel2,make signoff own checks: flat +7.0 / +5.0 ps; insertion 641.2 ps; skew 95.9 ps; gated 99.26%; SLVT 14.0%; scan 96 chains longest 1765; reset-x pass,7.0,0,5.0,,,,,release_2.0.rst
+pw-c96b51a,sse_top,rel2,make power in make signoff: idle 2.35% and quarter 32.1% of 684.7 mW cells; 705.8 mW with SRAMs estimated; no SRAM enabled at idle,,,,,,,,release_2.0.rst
+ho-e3-29b3cf1,both,rel2 (checkout moved to 29b3cf1),make ENGINES=3 handoff: 18 of 18 read-back checks; port groups within 0.5 ps of so-e3-tile2 and so-e3-top2 at SS,,,,,,,,release_2.0.rst
