@@ -130,9 +130,27 @@ of sign-off's at SS (``so-e3-tile2``, ``so-e3-top2``), 12 groups at the tile and
 A first try of the same target on a working build whose top had been rebuilt after its sign-off run failed
 that comparison, as it must (snapshot_in max 34.6 ps against 28.1 ps at sign-off).
 
+Release bars
+------------
+
+``signoff run signoff/sse_tile_e3.toml -j 6 --release --out build/e3/signoff/rel_tile`` on the same build
+(``so-e3-tile2-release``)::
+
+  PASS  mutants      2 of 2 items passed, 2158 s
+  PASS  record       26 of 26 items passed, 0 s
+  SIGNOFF PASS sse_tile_e3: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
+
+The top's release run was not made for lack of time (about 85 minutes). ``so-e3-top2`` notes the figures that
+bind there: lines 99.6% and branches 99.3% by the design's own bench alone, and 76.7% of the all-modules
+mutants, against 85%. The top would therefore fail the mutants check at the release bars, as release 1.0's
+did (``so-top6-release``).
+
+``make ENGINES=3 handoff-bad`` on the same build caught all seven damaged copies of the tile's views.
+
 Not run
 -------
 
 No CI dry run was made of c96b51a or later. Those commits change the ``signoff`` target of the Makefile,
 the environment of the hand-off extraction (``FLOW_BUILD`` and ``FLOW_ENGINES``, which keep their release
-1.x values at two engines) and ``signoff/pending``; the last dry run, of bf4aca7, passed every step.
+1.x values at two engines), ``signoff/pending``, ``doc/``, ``runs/`` and the README; the last dry run, of
+bf4aca7, passed every step. The top's ``signoff run --release`` was not run, as said above.

@@ -144,3 +144,5 @@ so-e3-top2,sse_top,c96b51a (clean checkout; build rel2),make signoff --record: S
 ms-c96b51a,both,rel2,make signoff own checks: flat +7.0 / +5.0 ps; insertion 641.2 ps; skew 95.9 ps; gated 99.26%; SLVT 14.0%; scan 96 chains longest 1765; reset-x pass,7.0,0,5.0,,,,,release_2.0.rst
 pw-c96b51a,sse_top,rel2,make power in make signoff: idle 2.35% and quarter 32.1% of 684.7 mW cells; 705.8 mW with SRAMs estimated; no SRAM enabled at idle,,,,,,,,release_2.0.rst
 ho-e3-29b3cf1,both,rel2 (checkout moved to 29b3cf1),make ENGINES=3 handoff: 18 of 18 read-back checks; port groups within 0.5 ps of so-e3-tile2 and so-e3-top2 at SS,,,,,,,,release_2.0.rst
+so-e3-tile2-release,sse_tile,rel2,signoff run --release: SIGNOFF PASS (27 checks; record 26 of 26),10.8,0,1.2,,0,24327.7,114317,release_2.0.rst
+hb-e3-29b3cf1,sse_tile,rel2,make ENGINES=3 handoff-bad: 7 of 7 damaged copies caught,,,,,,,,release_2.0.rst
