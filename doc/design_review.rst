@@ -193,7 +193,7 @@ Review of the faster grade
 
 The grade with more engines a tile was reviewed in the same way before it was
 built, and a run of the released testbench at four engines added the last
-entry. Entries marked planned have no run yet.
+entry.
 
 .. list-table::
    :header-rows: 1
@@ -228,7 +228,8 @@ entry. Entries marked planned have no run yet.
        carry the saving, each estimated from the area by unit before it is
        tried. The gate for layout is 105,000 cells with the clock met in the
        synthesis estimate. Three attempts reached 107,727 cells at best, so
-       the grade has three engines (101,308 cells, 6 cycles a snapshot).
+       the grade has three engines (101,767 cells with its 10 scan ports, 6
+       cycles a snapshot).
      - Trial synthesis records by unit, ``runs/tile_e4_area.rst``; sign-off's
        size check on the three-engine tile
    * - 20
@@ -239,8 +240,11 @@ entry. Entries marked planned have no run yet.
      - The tile is sized at 68% from the gate synthesis's area report with the
        growth of the scan flops counted, and the broadcast and clock budgets
        use the wider block.
-     - Floorplan check: utilization of the placed tile. Flat timing of the
-       broadcast hop and clock insertion with the new trunk (planned)
+     - Floorplan check: utilization of the placed tile (68.5%). Flat timing
+       across the levels, boundary paths +51.0 ps setup and +22.6 ps hold;
+       clock insertion 641.2 ps and skew 95.9 ps on the release build
+       (``runs/release_2.0.rst``). The trunk and root gates are those of
+       release 1.x, placed by the same script on the wider block.
    * - 21
      - Four engines, ``workload``: cell 16's first boundary operation in slot 0
        reads entry (0, 0) one cycle before its row move has loaded it. Row
