@@ -153,4 +153,6 @@ Not run
 No CI dry run was made of c96b51a or later. Those commits change the ``signoff`` target of the Makefile,
 the environment of the hand-off extraction (``FLOW_BUILD`` and ``FLOW_ENGINES``, which keep their release
 1.x values at two engines), ``signoff/pending``, ``doc/``, ``runs/`` and the README; the last dry run, of
-bf4aca7, passed every step. The top's ``signoff run --release`` was not run, as said above.
+bf4aca7, passed every step. Release 1.x's hand-off path with the new environment, as CI runs it (sign-off's
+slack check at each level, then ``make handoff``), passed all 18 read-back checks on the same build.
+The top's ``signoff run --release`` was not run, as said above.

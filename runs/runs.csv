@@ -146,3 +146,4 @@ pw-c96b51a,sse_top,rel2,make power in make signoff: idle 2.35% and quarter 32.1%
 ho-e3-29b3cf1,both,rel2 (checkout moved to 29b3cf1),make ENGINES=3 handoff: 18 of 18 read-back checks; port groups within 0.5 ps of so-e3-tile2 and so-e3-top2 at SS,,,,,,,,release_2.0.rst
 so-e3-tile2-release,sse_tile,rel2,signoff run --release: SIGNOFF PASS (27 checks; record 26 of 26),10.8,0,1.2,,0,24327.7,114317,release_2.0.rst
 hb-e3-29b3cf1,sse_tile,rel2,make ENGINES=3 handoff-bad: 7 of 7 damaged copies caught,,,,,,,,release_2.0.rst
+ho-29b3cf1,both,rel2 (release 1.x),signoff --only slack at both levels then make handoff: 18 of 18 read-back checks pass with the grade-aware hand-off environment,,,,,,,,release_2.0.rst
