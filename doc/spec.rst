@@ -62,8 +62,11 @@ of release 1.x. The faster grade is given under Grades below.
 Release 1.x is built with two engines a tile. Four were intended, which give a
 5-cycle frame, but the first synthesis at four engines (run ``t1-synth``) gave a
 tile of 117,027 cells and 17,670 registers (15,574 um2 of cells, about 177 x
-132 um at 68% utilization). That is 1.7 times the tile's cell budget of 70,000
-and more than sign-off takes in one level (about 110,000 cells). An engine that
+132 um at 68% utilization). That is 3.3 times the tile of about 35,000 cells
+that the requirements give (about 310,000 instances as placed for the block,
+eight identical rotation tiles and the top). It is also above the 105,000 cells
+that sign-off's size check allows at the tile's limits of 70,000, and more than
+sign-off takes in one level (about 110,000 cells). An engine that
 takes one operation a cycle needs 96 micro-rotation adders of 22 bits and six
 compensation adders, and the four engines were 80% of the tile. At two engines
 the frame is ceil(17 / 2) = 9 cycles, and the QR sustains one snapshot every 9
