@@ -380,7 +380,8 @@ of ``clk`` counted from the release, as the RTL gives them):
 #. At edge 19 the core asks the ring side for the shadow. The request crosses to
    ``ring_clk``, and the ring side starts the transfer at its third edge after
    the request if the ring is out of reset and no transfer is in flight. While
-   ``ring_rst_n`` is low, the request waits.
+   ``ring_rst_n`` is low, the request waits. A configuration transfer that
+   reaches the core after the stretched reset is applied in place of the fetch.
 #. The core applies the word at the third ``clk`` edge after the ring side's
    request, and ``snap_in_ready`` rises at the next edge. The first beat is
    accepted at the edge after that, about 24 ``clk`` cycles and 3 ``ring_clk``
@@ -533,9 +534,11 @@ and chain 95 the ring's 213 flops on ``ring_clk`` (build ``rel2``).
 
 ``scan_en`` drives the scan enable of every scan flop. ``scan_en`` and
 ``test_mode`` are ORed into the test enable of every clock gate, and
-``test_mode`` has no other use. Both are static in each mode, and their setup is
-checked in ``shift``. The shift leaves the block in an unknown state, so both
-resets must be asserted and released as above before normal operation.
+``test_mode`` has no other use. Both are static in each mode and are held
+constant in its constraints, so no timing check covers their paths to the scan
+enables and the clock gates' test enables. The shift leaves the block in an
+unknown state, so both resets must be asserted and released as above before
+normal operation.
 
 Hand-off views
 --------------

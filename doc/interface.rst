@@ -248,7 +248,8 @@ order.
    * - 7:5
      - 0
    * - 12:8
-     - norm exponent e of a solved cell, two's complement
+     - norm exponent e of a solved cell, two's complement, 0 in a readout
+       packet
    * - 31:13
      - 0
 
@@ -368,7 +369,10 @@ for exactly one ``ring_clk`` cycle.
    * - 7:6
      - ``bank_full``
      - 0
-     - bank b is full and not yet released
+     - bank b is full and not yet released. A bank is released when the
+       scheduler requests the read of its last slot. While a dwell waits for
+       its next bank, the bank before keeps its last cells unread and stays
+       full.
    * - 15:8
      - reserved
      - 0
@@ -390,11 +394,12 @@ for exactly one ``ring_clk`` cycle.
      - 0
      - transfers into the ring-side register since the ring reset, wraps
 
-Bits 0 to 4, 7:6 and 16 to 55 come from the core. The sticky bits clear on a
-core reset and when a word with ``clear_errors`` set is applied. The reset
-column gives the value after a core reset for core bits and after a ring reset
-for bits 5 and 63:56. After a ring reset the ring-side register is loaded again
-by the next status transfer.
+Bits 0 to 4, 7:6 and 16 to 55 come from the core. The status transfer runs on
+while the core is in reset, and then carries the reset values of the core bits.
+The sticky bits clear on a core reset and when a word with ``clear_errors`` set
+is applied. The reset column gives the value after a core reset for core bits
+and after a ring reset for bits 5 and 63:56. After a ring reset the ring-side
+register is loaded again by the next status transfer.
 
 Core status reaches the ring-side register through a separate handshake that
 repeats continuously, independent of ``ring_update``. The core copies its status
@@ -403,11 +408,14 @@ request is up, so all bits of one transfer come from the same ``clk`` cycle. The
 captured status is at most 12 ``ring_clk`` cycles old at the edge that samples
 ``ring_update``. An event in the core is therefore reported by any
 ``ring_update`` sampled 12 or more ``ring_clk`` cycles after it, and a host that
-reads ``status_sequence`` twice can tell that a transfer came between.
+reads ``status_sequence`` twice can tell that a transfer came between. An event
+of the snapshot stream (a dwell started or closed, a line committed or
+discarded, a bank full) counts from the ``clk`` edge that takes its beat.
 
 The core fetches the shadow through a request and acknowledge handshake. It has
 applied the new word at most 8 ``ring_clk`` cycles after the edge that samples
-``ring_update``. An applied word takes effect at the next dwell start.
+``ring_update``. These bounds hold for any ``ring_clk`` period of 8 ns or more.
+An applied word takes effect at the next dwell start.
 
 Dwells
 ------
@@ -444,10 +452,13 @@ synchronized to the domain's clock through two flops.
    * - ``rst_n`` rises
      - the core is in reset for 2 more ``clk`` edges, then stretches its internal
        reset for 16 cycles, then fetches the shadow. ``snap_in_ready`` rises
-       once the configuration is applied, a few ``ring_clk`` cycles later.
+       once the configuration is applied, a few ``ring_clk`` cycles later. A
+       configuration transfer that reaches the core after the stretched reset
+       is applied in place of the fetch.
    * - first dwell after a core reset
      - starts from zero factors, and its first solve starts V from the
-       identity
+       identity. The input fills bank 0 first, and the banks alternate from
+       then on, across dwells too.
    * - ``ring_rst_n`` falls
      - ``ring_out`` goes low, and ``ring_en`` and ``ring_update`` are ignored.
        The shadow returns to its defaults, ``ring_shift`` to 0, and the
@@ -514,6 +525,8 @@ resource.
    * - ``ring_update`` while the core is still taking the previous word
      - the transfer in flight completes with the word it started with, and a
        second transfer then carries the newer shadow. The last update wins.
+   * - Word with ``clear_errors`` and a bad field
+     - the other sticky bits are cleared, and ``bad_field`` ends set
    * - Status read while counters run
      - every field of a read-back comes from one core cycle, at most 12
        ``ring_clk`` cycles before the update edge
