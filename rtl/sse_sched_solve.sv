@@ -70,7 +70,7 @@ module sse_sched_solve
   logic [3:0]         sum_index;
   logic [35:0]        partial;
   logic [38:0]        total;
-  logic [38:0]        threshold;
+  logic [39:0]        threshold;
   logic signed [4:0]  exponent;
   logic signed [4:0]  value_shift;
   logic [1:0][19:0]   magnitude;
@@ -199,7 +199,7 @@ module sse_sched_solve
   always_ff @(posedge clk) begin
     if (state == NORM) begin
       total <= '0;
-      threshold <= 39'd1 << (29 + 2 * EXPONENT_MIN);
+      threshold <= 40'd1 << (29 + 2 * EXPONENT_MIN);
       exponent <= 5'(EXPONENT_MIN);
     end else if (state == SUM && sum_index != 4'd0) begin
       total <= total + 39'(partial);

@@ -29,6 +29,7 @@ module park_tile_model
   int counts [RANGE_CELLS];
   int last_dwell;
   int now;
+  logic loud;
 
   int          pending [WHEEL];
   logic        is_write [WHEEL][PER];
@@ -48,10 +49,14 @@ module park_tile_model
     return 20'(entry[14:0]) + 20'(entry[30:16]);
   endfunction
 
-  // the value an entry holds after a given number of snapshots of a cell
+  // the value an entry holds after a given number of snapshots of a cell;
+  // +loud sets bit 14 of both parts, so the norm exponent of a solve reaches 5
   function automatic logic [31:0] entry_value(input int range_cell, input int count, input int entry);
     if (count == 0) begin
       return '0;
+    end
+    if (loud) begin
+      return {2'b01, 9'(count), 5'(range_cell), 2'b01, 3'(TILE), 5'(entry), 6'h1a};
     end
     return {1'b0, 10'(count), 5'(range_cell), 1'b0, 3'(TILE), 5'(entry), 7'h5a};
   endfunction
@@ -68,6 +73,7 @@ module park_tile_model
   endfunction
 
   initial begin
+    loud = $test$plusargs("loud");
     for (int entry = 0; entry < CELLS_PER_TILE; entry++) begin
       read_cycle[entry] = entry_read_cycle(TILE, entry, TILE_ENGINES);
       write_cycle[entry] = entry_write_cycle(TILE, entry, TILE_ENGINES);

@@ -19,6 +19,7 @@ module solve_tb;
   int cycle = 0;
   int refill_delay = 0;
   int ready_percent = 100;
+  logic loud = 1'b0;
 
   logic [1:0] buf_bank_full;
   logic [71:0] buf_bank_info;
@@ -125,6 +126,9 @@ module solve_tb;
 
   function automatic logic [31:0] entry_value(input int range_cell, input int count, input int tile,
                                               input int entry);
+    if (loud) begin
+      return {2'b01, 9'(count), 5'(range_cell), 2'b01, 3'(tile), 5'(entry), 6'h1a};
+    end
     return {1'b0, 10'(count), 5'(range_cell), 1'b0, 3'(tile), 5'(entry), 7'h5a};
   endfunction
 
@@ -308,6 +312,10 @@ module solve_tb;
     end
     if ($value$plusargs("ready_percent=%d", ready_percent)) begin
       $display("result ready %0d%% of cycles", ready_percent);
+    end
+    if ($test$plusargs("loud")) begin
+      loud = 1'b1;
+      $display("every part at bit length 15");
     end
     buf_bank_full = '0;
     buf_bank_info = '0;
@@ -660,6 +668,11 @@ module solve_tb;
                     5'(expect_cell)};
         if (!dwell_readout[expect_dwell]) begin
           expected[44:40] = 5'(cell_exponent(expect_dwell, expect_cell));
+          if (loud && cell_exponent(expect_dwell, expect_cell) != 5) begin
+            $display("ERROR: cell %0d has exponent %0d under +loud, not 5", expect_cell,
+                     cell_exponent(expect_dwell, expect_cell));
+            errors++;
+          end
         end
       end else if (dwell_readout[expect_dwell]) begin
         expected = packet_word(expect_dwell, expect_cell, expect_word - 1);
