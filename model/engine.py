@@ -10,6 +10,9 @@ ANGLE_PI = 1 << (ANGLE_W - 1)
 GUARD = 4
 JACOBI_EXTRA = 2
 
+# the boundary's new entry rounds 2/64 of an entry higher, for the magnitude that vectoring loses
+BOUNDARY_OFFSET = 2
+
 # compensation terms (sign, right shift), in the order they are summed
 COMP_TERMS = ((1, 1), (1, 3), (-1, 6), (-1, 9), (-1, 12), (1, 14), (1, 16), (-1, 20))
 
@@ -54,45 +57,78 @@ def saturate(value, limit):
     return value, False
 
 
+def round_half_up(value, shift):
+    if shift == 0:
+        return value
+    return (value + (1 << (shift - 1))) >> shift
+
+
+def round_half_even(value, shift):
+    if shift == 0:
+        return value
+    return (value + (1 << (shift - 1)) - 1 + ((value >> shift) & 1)) >> shift
+
+
 def compensate_sum(value):
     extended = value << GUARD
     total = 0
     for sign, shift in COMP_TERMS:
-        total += sign * (extended >> shift)
+        total += sign * round_half_up(extended, shift)
     return total
 
 
+def round_sum(value, shift, offset=0):
+    # a tie goes up when the pass output is odd
+    return (compensate_sum(value) + (1 << (shift - 1)) - 1 + (value & 1) + offset) >> shift
+
+
 def to_data(value):
-    return saturate((compensate_sum(value) + (1 << (GUARD - 1))) >> GUARD, DATA_MAX)
+    return saturate(round_sum(value, GUARD), DATA_MAX)
 
 
-def to_entry(value, fraction=2):
-    shift = GUARD + fraction
-    return saturate((compensate_sum(value) + (1 << (shift - 1))) >> shift, ENTRY_MAX)
+def to_entry(value, fraction=2, offset=0):
+    return saturate(round_sum(value, GUARD + fraction, offset), ENTRY_MAX)
 
 
-def micro_step(x, y, i, d):
-    return x - d * (y >> i), y + d * (x >> i)
+def micro_pair(x, y, step, first, second=None):
+    """Micro-rotations step and step + 1 of one pipeline stage.
+
+    The second one's terms are taken from the stage's inputs, each rounded on its own, so that no carry of
+    the first one's sum is needed. With second None it vectors on the sign of y after the first one, with
+    the first term floored.
+    """
+    x_first = x - first * round_half_even(y, step)
+    y_first = y + first * round_half_even(x, step)
+    check_inner(x_first, y_first)
+    if second is None:
+        second = 1 if y + first * (x >> step) < 0 else -1
+    far = 2 * step + 1
+    x_part = round_half_even(x, step + 1) - first * round_half_even(y, far)
+    y_part = round_half_even(y, step + 1) + first * round_half_even(x, far)
+    x_second = x_first - second * y_part
+    y_second = y_first + second * x_part
+    check_inner(x_second, y_second)
+    return x_second, y_second, second
 
 
 def vector(x, y):
     bits = 0
     dirs = []
-    for i in range(STEPS):
-        d = 1 if y < 0 else -1
-        x, y = micro_step(x, y, i, d)
-        check_inner(x, y)
-        dirs.append(d)
+    for step in range(0, STEPS, 2):
+        first = 1 if y < 0 else -1
+        x, y, second = micro_pair(x, y, step, first)
+        dirs += [first, second]
+    for i, d in enumerate(dirs):
         if d > 0:
             bits |= 1 << i
     return x, y, bits, dirs
 
 
 def rotate(x, y, bits):
-    for i in range(STEPS):
-        d = 1 if (bits >> i) & 1 else -1
-        x, y = micro_step(x, y, i, d)
-        check_inner(x, y)
+    for step in range(0, STEPS, 2):
+        first = 1 if (bits >> step) & 1 else -1
+        second = 1 if (bits >> (step + 1)) & 1 else -1
+        x, y, _ = micro_pair(x, y, step, first, second)
     return x, y
 
 
@@ -190,7 +226,7 @@ def engine_op(op, x=0, dir_word=0, aux=0, entry=0):
             result["angle"] = pack_data(magnitude, angle)
             return result
         u, v, angle_bits, _ = vector(r_re << 2, magnitude)
-        new_entry, entry_sat = to_entry(u)
+        new_entry, entry_sat = to_entry(u, offset=BOUNDARY_OFFSET)
         result["entry"] = pack_entry(new_entry, 0)
         result["sat"] = sat or entry_sat
         result["dir"] = pack_dir(quadrant, phase_bits, angle_bits)

@@ -50,8 +50,33 @@ module sse_cordic_stage #(
   localparam logic signed [ANGLE_W-1:0] ATAN_FIRST = arctangent(STEP);
   localparam logic signed [ANGLE_W-1:0] ATAN_SECOND = arctangent(STEP + 1);
 
-  // first micro-rotation as addends
-  // x1 = x + x_term + x_carry and y1 = y + y_term + y_carry, a subtraction being the complement plus one
+  // Terms round to nearest with ties to even, since a floor biases every update of a factor entry the same
+  // way and the error then grows with the dwell. The second micro-rotation takes its terms from the stage's
+  // inputs, each rounded on its own (x1 >> NEXT as x >> NEXT less d1 * (y >> FAR)), so that no carry of
+  // the first one's sum is needed and both micro-rotations stay one sum of four words.
+  localparam int FAR = STEP + NEXT;
+
+  function automatic logic round_up(input logic signed [WIDTH-1:0] value, input int shift);
+    logic rest;
+    if (shift == 0 || shift >= WIDTH) begin
+      return 1'b0;
+    end
+    rest = 1'b0;
+    for (int index = 0; index < shift - 1; index++) begin
+      rest |= value[index];
+    end
+    return value[shift-1] & (value[shift] | rest);
+  endfunction
+
+  function automatic logic signed [WIDTH-1:0] shifted(input logic signed [WIDTH-1:0] value, input int shift);
+    if (shift >= WIDTH) begin
+      return '0;
+    end
+    return value >>> shift;
+  endfunction
+
+  // first micro-rotation, x + x_term + x_carry and y + y_term + y_carry, a subtraction being the complement
+  // plus one less the rounding
   logic                    first_up;
   logic signed [WIDTH-1:0] x_shifted;
   logic signed [WIDTH-1:0] y_shifted;
@@ -64,30 +89,27 @@ module sse_cordic_stage #(
   assign y_shifted = y_in >>> STEP;
   assign x_term = first_up ? ~y_shifted : y_shifted;
   assign y_term = first_up ? x_shifted : ~x_shifted;
-  assign x_carry = first_up;
-  assign y_carry = !first_up;
+  assign x_carry = first_up ^ round_up(y_in, STEP);
+  assign y_carry = !first_up ^ round_up(x_in, STEP);
 
-  // The second micro-rotation needs x1 >>> NEXT and y1 >>> NEXT. These are taken apart as the shifted
-  // addends plus the carry out of their low NEXT bits, so that both micro-rotations become one sum of
-  // four words and only one carry chain remains in the cycle. This holds while no value leaves the
-  // 22-bit register, which the arithmetic guarantees.
-  logic [NEXT:0]           x_low;
-  logic [NEXT:0]           y_low;
-  logic                    x_low_carry;
-  logic                    y_low_carry;
+  // second micro-rotation's parts, d1 already applied to the far ones
   logic signed [WIDTH-1:0] x_next;
   logic signed [WIDTH-1:0] y_next;
-  logic signed [WIDTH-1:0] x_term_next;
-  logic signed [WIDTH-1:0] y_term_next;
+  logic                    x_next_round;
+  logic                    y_next_round;
+  logic signed [WIDTH-1:0] x_far;
+  logic signed [WIDTH-1:0] y_far;
+  logic                    x_far_carry;
+  logic                    y_far_carry;
 
-  assign x_low = {1'b0, x_in[NEXT-1:0]} + {1'b0, x_term[NEXT-1:0]} + (NEXT + 1)'(x_carry);
-  assign y_low = {1'b0, y_in[NEXT-1:0]} + {1'b0, y_term[NEXT-1:0]} + (NEXT + 1)'(y_carry);
-  assign x_low_carry = x_low[NEXT];
-  assign y_low_carry = y_low[NEXT];
   assign x_next = x_in >>> NEXT;
   assign y_next = y_in >>> NEXT;
-  assign x_term_next = x_term >>> NEXT;
-  assign y_term_next = y_term >>> NEXT;
+  assign x_next_round = round_up(x_in, NEXT);
+  assign y_next_round = round_up(y_in, NEXT);
+  assign x_far = first_up ? shifted(x_in, FAR) : ~shifted(x_in, FAR);
+  assign y_far = first_up ? shifted(y_in, FAR) : ~shifted(y_in, FAR);
+  assign x_far_carry = !first_up ^ round_up(x_in, FAR);
+  assign y_far_carry = !first_up ^ round_up(y_in, FAR);
 
   // carries of the second micro-rotation, up and down
   logic [1:0] x_up_carry;
@@ -95,10 +117,10 @@ module sse_cordic_stage #(
   logic [1:0] y_up_carry;
   logic [1:0] y_down_carry;
 
-  assign x_up_carry = 2'd2 + 2'(x_carry) - 2'(y_low_carry);
-  assign x_down_carry = 2'(x_carry) + 2'(y_low_carry);
-  assign y_up_carry = 2'(y_carry) + 2'(x_low_carry);
-  assign y_down_carry = 2'd2 + 2'(y_carry) - 2'(x_low_carry);
+  assign x_up_carry = 2'(x_carry) + 2'(!y_next_round) + 2'(!x_far_carry);
+  assign x_down_carry = 2'(x_carry) + 2'(y_next_round) + 2'(x_far_carry);
+  assign y_up_carry = 2'(y_carry) + 2'(x_next_round) + 2'(!y_far_carry);
+  assign y_down_carry = 2'(y_carry) + 2'(!x_next_round) + 2'(y_far_carry);
 
   logic                    second_up;
   logic signed [WIDTH-1:0] x_second;
@@ -115,29 +137,23 @@ module sse_cordic_stage #(
 
       // The four sums are kept as nets because synthesis otherwise moves the late sign select in front of
       // them, which puts a second carry chain back in the path. y1 is formed for both first directions so
-      // that its sign does not wait for the first one.
+      // that its sign does not wait for the first one, and with its term floored so that it does not wait
+      // for the rounding either.
       assign y_first_up = y_in + x_shifted;
       assign y_first_down = y_in - x_shifted;
       assign second_up = (mode == VECTOR) ? (first_up ? y_first_up[WIDTH-1] : y_first_down[WIDTH-1]) : given[1];
-      assign x_up = x_in + x_term + ~y_next + ~y_term_next + WIDTH'(x_up_carry);
-      assign x_down = x_in + x_term + y_next + y_term_next + WIDTH'(x_down_carry);
-      assign y_up = y_in + y_term + x_next + x_term_next + WIDTH'(y_up_carry);
-      assign y_down = y_in + y_term + ~x_next + ~x_term_next + WIDTH'(y_down_carry);
+      assign x_up = x_in + x_term + ~y_next + ~x_far + WIDTH'(x_up_carry);
+      assign x_down = x_in + x_term + y_next + x_far + WIDTH'(x_down_carry);
+      assign y_up = y_in + y_term + x_next + ~y_far + WIDTH'(y_up_carry);
+      assign y_down = y_in + y_term + ~x_next + y_far + WIDTH'(y_down_carry);
       assign x_second = second_up ? x_up : x_down;
       assign y_second = second_up ? y_up : y_down;
     end else begin : single_step
-      logic signed [WIDTH-1:0] y_part;
-      logic signed [WIDTH-1:0] y_term_part;
-      logic signed [WIDTH-1:0] x_part;
-      logic signed [WIDTH-1:0] x_term_part;
-
       assign second_up = given[1];
-      assign y_part = second_up ? ~y_next : y_next;
-      assign y_term_part = second_up ? ~y_term_next : y_term_next;
-      assign x_part = second_up ? x_next : ~x_next;
-      assign x_term_part = second_up ? x_term_next : ~x_term_next;
-      assign x_second = x_in + x_term + y_part + y_term_part + WIDTH'(second_up ? x_up_carry : x_down_carry);
-      assign y_second = y_in + y_term + x_part + x_term_part + WIDTH'(second_up ? y_up_carry : y_down_carry);
+      assign x_second = x_in + x_term + (second_up ? ~y_next : y_next) + (second_up ? ~x_far : x_far)
+                      + WIDTH'(second_up ? x_up_carry : x_down_carry);
+      assign y_second = y_in + y_term + (second_up ? x_next : ~x_next) + (second_up ? ~y_far : y_far)
+                      + WIDTH'(second_up ? y_up_carry : y_down_carry);
     end
   endgenerate
 

@@ -52,9 +52,14 @@ module sse_engine #(
 
   localparam logic [DATA_W-1:0] DATA_MAX = DATA_W'((1 << (DATA_W - 1)) - 1);
   localparam logic [15:0] ENTRY_MAX = 16'd32767;
-  localparam logic signed [SUM_W-1:0] DATA_BIAS = SUM_W'(1 << (GUARD - 1));
-  localparam logic signed [SUM_W-1:0] ENTRY_BIAS = SUM_W'(1 << (GUARD + 1));
-  localparam logic signed [SUM_W-1:0] WIDE_BIAS = SUM_W'(1 << (GUARD + 3));
+  // half of the last place less one, since the compensation adds the pass output's last bit
+  localparam logic signed [SUM_W-1:0] DATA_BIAS = SUM_W'((1 << (GUARD - 1)) - 1);
+  localparam logic signed [SUM_W-1:0] ENTRY_BIAS = SUM_W'((1 << (GUARD + 1)) - 1);
+  localparam logic signed [SUM_W-1:0] WIDE_BIAS = SUM_W'((1 << (GUARD + 3)) - 1);
+
+  // Vectoring loses about 2/64 of an entry of the boundary's new magnitude on average, because the x
+  // increments of the last micro-rotations are below half a unit and round to zero.
+  localparam logic signed [SUM_W-1:0] BOUNDARY_BIAS = ENTRY_BIAS + SUM_W'(2);
   localparam logic signed [ANGLE_W-1:0] ANGLE_PI = {1'b1, {(ANGLE_W - 1){1'b0}}};
 
   // The rounded result passes each limit at one value of the pass output, so the saturation flags compare
@@ -63,7 +68,7 @@ module sse_engine #(
   localparam logic signed [WIDTH-1:0] DATA_HIGH = WIDTH'(863376);
   localparam logic signed [WIDTH-1:0] DATA_LOW = -WIDTH'(863376);
   localparam logic signed [WIDTH-1:0] ENTRY_HIGH = WIDTH'(215841);
-  localparam logic signed [WIDTH-1:0] ENTRY_LOW = -WIDTH'(215842);
+  localparam logic signed [WIDTH-1:0] ENTRY_LOW = -WIDTH'(215841);
   localparam logic signed [WIDTH-1:0] WIDE_HIGH = WIDTH'(863364);
   localparam logic signed [WIDTH-1:0] WIDE_LOW = -WIDTH'(863364);
 
@@ -647,7 +652,7 @@ module sse_engine #(
   assign final_wide = op[LAST-1] == J_ROTATE;
   assign final_boundary = op[LAST-1] == QR_BOUNDARY;
   assign final_internal = op[LAST-1] == QR_INTERNAL;
-  assign first_bias = final_wide ? WIDE_BIAS : ENTRY_BIAS;
+  assign first_bias = final_wide ? WIDE_BIAS : final_boundary ? BOUNDARY_BIAS : ENTRY_BIAS;
   assign second_bias = final_wide ? WIDE_BIAS : DATA_BIAS;
 
   sse_engine_compensate #(.WIDTH(WIDTH), .GUARD(GUARD)) u_first_re (

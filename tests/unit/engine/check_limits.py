@@ -11,11 +11,12 @@ from model import engine  # noqa: E402
 
 RTL = ROOT / "rtl" / "sse_engine.sv"
 
-# fraction bits of the result and its limit
+# fraction bits of the result, its limit and the offset of its rounding
 KINDS = {
-    "DATA": (0, engine.DATA_MAX),
-    "ENTRY": (2, engine.ENTRY_MAX),
-    "WIDE": (2 + engine.JACOBI_EXTRA, engine.ENTRY_MAX),
+    "DATA": (0, engine.DATA_MAX, 0),
+    "ENTRY": (2, engine.ENTRY_MAX, 0),
+    "BOUNDARY": (2, engine.ENTRY_MAX, engine.BOUNDARY_OFFSET),
+    "WIDE": (2 + engine.JACOBI_EXTRA, engine.ENTRY_MAX, 0),
 }
 
 
@@ -26,15 +27,15 @@ def rtl_limits(text):
     return limits
 
 
-def model_limits(fraction, limit):
+def model_limits(fraction, limit, offset):
     width = engine.INNER_W
     value = np.arange(-(1 << (width - 1)), 1 << (width - 1), dtype=np.int64)
     extended = value << engine.GUARD
     total = np.zeros_like(value)
     for sign, shift in engine.COMP_TERMS:
-        total += sign * (extended >> shift)
+        total += sign * ((extended + (1 << (shift - 1))) >> shift)
     shift = engine.GUARD + fraction
-    result = (total + (1 << (shift - 1))) >> shift
+    result = (total + (1 << (shift - 1)) - 1 + (value & 1) + offset) >> shift
     high = result > limit
     low = result < -limit
     first_high = int(value[np.argmax(high)])
@@ -47,17 +48,19 @@ def model_limits(fraction, limit):
 def main():
     limits = rtl_limits(RTL.read_text())
     failed = 0
-    for kind, (fraction, limit) in KINDS.items():
-        high, low = model_limits(fraction, limit)
+    for kind, (fraction, limit, offset) in KINDS.items():
+        high, low = model_limits(fraction, limit, offset)
 
         # the model's own rounding must agree on both sides of each limit
-        to_result = engine.to_data if fraction == 0 else lambda v: engine.to_entry(v, fraction)
+        to_result = engine.to_data if fraction == 0 else lambda v: engine.to_entry(v, fraction, offset)
         for edge, inside in ((high, high - 1), (low, low + 1)):
             if not to_result(edge)[1] or to_result(inside)[1]:
                 failed += 1
                 print(f"{kind}: model rounding disagrees at {edge}")
 
-        for name, expected in ((f"{kind}_HIGH", high), (f"{kind}_LOW", low)):
+        # the boundary's entry is a magnitude, so it shares the entry's limits and only its high side counts
+        checks = (("ENTRY_HIGH", high),) if kind == "BOUNDARY" else ((f"{kind}_HIGH", high), (f"{kind}_LOW", low))
+        for name, expected in checks:
             found = limits.get(name)
             status = "ok" if found == expected else "MISMATCH"
             failed += found != expected

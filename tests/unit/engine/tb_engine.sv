@@ -1,14 +1,14 @@
 module tb_engine;
 
   localparam int LINE_W = 336;
-  localparam int MAX_VECTORS = 4096;
+  localparam int MAX_VECTORS = 1 << 16;
   localparam int TAG_W = 12;
   localparam int RING = 64;
   localparam int ENTRY_CYCLE = 10;
   localparam int ANGLE_LATENCY = 11;
   localparam int DIR_LATENCY = 19;
   localparam int OUT_LATENCY = 20;
-  localparam int WATCHDOG = 20000;
+  localparam int WATCHDOG = 200000;
 
   logic clk = 1'b0;
   logic reset = 1'b1;
