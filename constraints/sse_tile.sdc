@@ -53,6 +53,7 @@ set_output_delay {*}$core -min 0 [all_outputs]
 
 if {$sdc_mode eq "layout"} {
   # layout times both modes at the core period with scan_en and test_mode free, so that shift paths get hold
-  # repair; both are static in every real mode, and their setup is checked in shift mode
+  # repair; both are static in every real mode, and func and shift hold them constant by case analysis, so no
+  # sign-off mode times their paths to the scan enables and the clock gates' test enables
   set_false_path -setup -from [get_ports {scan_en test_mode}]
 }
