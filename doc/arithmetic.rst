@@ -62,10 +62,13 @@ CORDIC passes
 
 Micro-rotation i (0 to 15) with direction d = +1 or -1 computes::
 
-   x' = x - d * (y >>> i)
-   y' = y + d * (x >>> i)
+   x' = x - d * rnd(y, i)
+   y' = y + d * rnd(x, i)
 
-with arithmetic shifts, which floor. Bit i of a direction word is 1 when
+where rnd(v, i) is v / 2^i rounded to nearest with ties to even (v itself for
+i = 0). A floor would bias every term by half a unit of the last place in the
+same direction, and a QR update adds such biases to an entry once a snapshot,
+so the error would grow with the dwell. Bit i of a direction word is 1 when
 d = +1. The three ways of choosing d are:
 
 .. list-table::
@@ -80,6 +83,18 @@ d = +1. The three ways of choosing d are:
      - +1 if y < 0, else -1, which drives y to zero
    * - Angle drive
      - +1 if the angle register z >= 0, else -1 (converts an angle into bits)
+
+A pipeline stage does micro-rotations s and s + 1 (s even) in one cycle, as
+one sum of four words. The second one therefore takes its terms from the
+stage's inputs (x, y), each rounded on its own, and not from the first one's
+results (x1, y1)::
+
+   x2 = x1 - d2 * (rnd(y, s + 1) + d1 * rnd(x, 2s + 1))
+   y2 = y1 + d2 * (rnd(x, s + 1) - d1 * rnd(y, 2s + 1))
+
+with rnd(v, i) = 0 for i of 22 or more. In vectoring, d2 follows the sign of
+y + d1 * (x >>> s), that is y1 with its term floored, so that the
+direction does not wait for the rounding.
 
 Complex vectoring first applies the quadrant step: when x < 0, both parts are
 negated and q = 1. A rotation with q = 1 negates both parts before the
@@ -107,25 +122,34 @@ Each output coordinate of a pass is multiplied by::
      = 0.6072530746
 
 which is 1/K to within 2.3 * 10^-7 relative. The value is shifted left by 4
-guard bits first, each of the eight terms is floor-shifted, and the terms are
-added to a sum S. The rounding bias is added to S in the same adder, and the
-result is shifted and saturated:
+guard bits first, each of the eight terms is shifted and rounded half up, and
+the terms are added to a sum S. With k the bits that the result drops and v
+the pass output, the result is::
+
+   (S + 2^(k-1) - 1 + v[0] + b) >>> k
+
+so a tie of S goes up when v is odd and down when it is even, which keeps the
+rounding unbiased. b is 2 for the boundary operation's new entry and 0
+otherwise. Vectoring loses about 1/32 of an entry of that magnitude on
+average, because the x increments of the last micro-rotations fall below half
+a unit and round to zero, and b restores it. All of this is added in one
+adder, and the result is then saturated:
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 35 35
+   :widths: 30 20 50
 
    * - Result
-     - Rounding
+     - k
      - Saturation (sets the flag)
    * - 20-bit value
-     - (S + 8) >>> 4
+     - 4
      - [-(2^19 - 1), 2^19 - 1]
    * - Entry, 2 fraction bits
-     - (S + 32) >>> 6
+     - 6
      - [-32767, 32767]
    * - Entry, 4 fraction bits (J_ROTATE)
-     - (S + 128) >>> 8
+     - 8
      - [-32767, 32767]
 
 Saturation is applied only at the end of a pass.
@@ -231,7 +255,8 @@ The factor recurrence, from the entry input to the new entry, is 10 cycles.
      - compensation, rounding and saturation of the results
 
 In vectoring the second micro-rotation of a cycle is computed for both
-directions, and the sign of the first one's y selects the result. Each pair of
+directions, and the sign of the first one's y, with its term floored, selects
+the result. Each pair of
 direction bits is carried only as far as its micro-rotations, and in the
 vectoring engine the bits it makes are carried on to the direction word.
 
@@ -321,46 +346,75 @@ orthogonality is the largest element of the magnitude of V^H V - I.
      - V orthogonality
    * - Two targets, noise 1000 (1, 2)
      - 1
-     - 1.2e-3
-     - 1.9e-3
-     - 1.5e-3
-     - 0.093
-     - 7.8e-4
+     - 2.3e-4
+     - 6.1e-4
+     - 3.2e-5
+     - 0.068
+     - 5.7e-4
+   * - Two targets, noise 1000 (32, 5)
+     - 1
+     - 2.1e-5
+     - 7.2e-4
+     - 4.3e-4
+     - 0.16
+     - 9.2e-4
    * - Strong target at 30,000 (1, 2)
      - 3
-     - 1.3e-3
-     - 1.3e-3
-     - 2.4e-4
-     - 0.051
-     - 8.3e-4
+     - 2.7e-5
+     - 3.4e-4
+     - 3.2e-5
+     - 0.048
+     - 7.3e-4
    * - Three targets, noise 2000 (3, 3)
      - 2
-     - 1.6e-3
-     - 2.8e-3
-     - 3.5e-4
-     - 0.28
-     - 7.8e-4
+     - 1.9e-4
+     - 4.5e-4
+     - 6.6e-5
+     - 0.24
+     - 6.7e-4
    * - Full-scale noise (3, 3)
      - 3
-     - 2.7e-3
-     - 5.8e-3
-     - 4.3e-4
+     - 7.6e-5
+     - 2.0e-3
+     - 8.4e-5
      - none
-     - 8.7e-4
+     - 9.4e-4
    * - Weak target at 300, noise 40 (2, 0)
      - -1
-     - 1.7e-3
-     - 4.6e-3
-     - 3.9e-3
-     - 0.17
-     - 1.1e-3
+     - 7.2e-5
+     - 4.8e-4
+     - 3.4e-4
+     - 0.093
+     - 8.5e-4
+   * - Noise of rms 100 (3, 0)
+     - -2
+     - 1.4e-4
+     - 3.1e-3
+     - 1.5e-3
+     - none
+     - 9.5e-4
+   * - Noise of rms 100 (32, 0)
+     - 0
+     - 2.2e-3
+     - 4.4e-3
+     - 3.5e-3
+     - none
+     - 8.8e-4
+   * - Noise of rms 100 (255, 0)
+     - 1
+     - 2.2e-3
+     - 3.6e-3
+     - 3.2e-3
+     - none
+     - 1.3e-3
 
-The errors are mostly a small growth of every value, 0.1 to 0.3 percent over
-the eight sweeps. Every floor-shifted term of a micro-rotation is biased by
-half a unit of the last place, and over the 256 rotations that an entry takes
-in a solve these biases add up to a gain slightly above 1. Without the norm scaling, the strong target
-saturates and its singular value comes out 61 percent low, with a subspace
-angle of 18 degrees.
+The noise of amplitude 1000, 2000 and 173 is uniform, so the last has an rms
+of 100. The largest errors are those of weak data at input shift 0, where an
+entry of a long dwell grows by about one unit a snapshot, so the rounding of
+each update counts most. Every rounding is to nearest without bias, so these
+errors stay between 0.3 and 0.5 percent of the largest value from 3 to 255
+banks. Without the norm scaling, the strong target saturates and its singular
+value comes out 61 percent low, with a subspace angle of 16 degrees.
 
 Model and vectors
 -----------------
@@ -378,5 +432,8 @@ The model is the package ``model`` and runs from the repository root.
        ``tests/cases/scenarios.json``
    * - ``python3 -m model.engine_vectors``
      - vectors of the engine's unit testbench, ``tests/unit/engine/vectors.hex``
+   * - ``python3 -m model.engine_vectors --zero-snapshot --output FILE``
+     - boundary operations of a zero snapshot on every diagonal entry, with
+       exact expected entries
    * - ``python3 -m model.accuracy``
      - the accuracy figures above

@@ -23,6 +23,13 @@ CASES = (
     ("full-scale noise, 3 banks", 2202, 3, 3, {"noise": 32768, "targets": []}, 0),
     ("weak target, no shift", 2303, 2, 0,
      {"noise": 40, "targets": [{"amplitude": 300, "spatial_freq": 0.3, "cells": [0]}]}, 1),
+    # uniform noise of amplitude 173 has an rms of 100
+    ("weak noise, 3 banks", 2404, 3, 0, {"noise": 173, "targets": []}, 0),
+    ("weak noise, 32 banks", 2505, 32, 0, {"noise": 173, "targets": []}, 0),
+    ("weak noise, 255 banks", 2606, 255, 0, {"noise": 173, "targets": []}, 0),
+    ("two targets, 32 banks", 2707, 32, 5,
+     {"noise": 1000, "targets": [{"amplitude": 8000, "spatial_freq": 0.13, "cells": [0]},
+                                 {"amplitude": 4000, "spatial_freq": -0.31, "cells": [0]}]}, 2),
 )
 
 
