@@ -228,7 +228,7 @@ entry.
        carry the saving, each estimated from the area by unit before it is
        tried. The gate for layout is 105,000 cells with the clock met in the
        synthesis estimate. Three attempts reached 107,727 cells at best, so
-       the grade has three engines (101,767 cells with its 10 scan ports, 6
+       the grade has three engines (100,283 cells with its 10 scan ports, 6
        cycles a snapshot).
      - Trial synthesis records by unit, ``runs/tile_e4_area.rst``; sign-off's
        size check on the three-engine tile

@@ -2,7 +2,7 @@ Kiskadee-SSE integration notes
 ==============================
 
 The coprocessor carries four instances of ``sse_top``, one for each 16-channel
-subarray. Each instance is a hard macro of 637.092 x 391.230 um with its
+subarray. Each instance is a hard macro of 630.396 x 386.910 um with its
 snapshot input on the west edge, facing the channelizer, its results on the east
 edge, toward the spectrum search, and its clocks, resets, ring and scan ports on
 the south edge. The north edge has no pins. The ports and their behaviour are
@@ -15,11 +15,12 @@ Pins
 
 The floorplan script puts the snapshot ports on the west edge, the result ports
 on the east edge and all other ports on the south edge, with ``clk`` and
-``rst_n`` within 5 um of the edge's centre (x = 318.5 um). West and east pins
+``rst_n`` within 5 um of the edge's centre (x = 315.2 um). West and east pins
 are on M4 and M6, south pins on M5 and M7, at least two tracks apart. Within
 those rules the pin placer chooses the places in each build, so the places below
-are those of the final layout of build ``p17``, and the hand-off LEF gives each
-bit. Coordinates count from the lower left corner of the die.
+are those of the final layout of build ``fl-8d39250``, and the hand-off LEF
+gives each bit. Coordinates count from the lower left corner of the die. The
+tables are written by ``scripts/pin_table.py`` from the final DEF.
 
 .. list-table:: Snapshot input, west edge
    :header-rows: 1
@@ -34,22 +35,22 @@ bit. Coordinates count from the lower left corner of the die.
      - in
      - 1
      - M4
-     - 224.5
+     - 212.1
    * - ``snap_in_ready``
      - out
      - 1
      - M4
-     - 225.0
+     - 2.3
    * - ``snap_in_last``
      - in
      - 1
      - M4
-     - 225.7
+     - 231.8
    * - ``snap_in_data``
      - in
      - 128
      - M4 (73 bits), M6 (55 bits)
-     - 223.7 to 232.8
+     - 220.6 to 230.9
 
 .. list-table:: Result output, east edge
    :header-rows: 1
@@ -63,23 +64,23 @@ bit. Coordinates count from the lower left corner of the die.
    * - ``res_out_valid``
      - out
      - 1
-     - M6
-     - 253.6
+     - M4
+     - 196.6
    * - ``res_out_ready``
      - in
      - 1
-     - M4
-     - 257.6
+     - M6
+     - 200.0
    * - ``res_out_last``
      - out
      - 1
      - M4
-     - 257.5
+     - 204.1
    * - ``res_out_data``
      - out
      - 64
      - M4 (34 bits), M6 (30 bits)
-     - 251.1 to 257.6
+     - 204.0 to 255.2
 
 .. list-table:: Clocks, resets and ring, south edge
    :header-rows: 1
@@ -94,42 +95,42 @@ bit. Coordinates count from the lower left corner of the die.
      - in
      - 1
      - M5
-     - 317.6
+     - 315.6
    * - ``rst_n``
      - in
      - 1
      - M7
-     - 317.1
+     - 313.8
    * - ``ring_clk``
      - in
      - 1
      - M5
-     - 321.0
+     - 305.3
    * - ``ring_rst_n``
      - in
      - 1
      - M5
-     - 316.7
+     - 312.3
    * - ``ring_in``
      - in
      - 1
      - M7
-     - 318.8
+     - 310.7
    * - ``ring_en``
      - in
      - 1
      - M5
-     - 320.2
+     - 312.4
    * - ``ring_update``
      - in
      - 1
      - M7
-     - 317.5
+     - 307.3
    * - ``ring_out``
      - out
      - 1
      - M7
-     - 321.2
+     - 313.0
 
 .. list-table:: Scan and test, south edge
    :header-rows: 1
@@ -143,29 +144,30 @@ bit. Coordinates count from the lower left corner of the die.
    * - ``scan_en``
      - in
      - 1
-     - M5
-     - 24.4
+     - M7
+     - 82.4
    * - ``test_mode``
      - in
      - 1
-     - M5
-     - 31.5
+     - M7
+     - 75.3
    * - ``scan_in``
      - in
      - 80
-     - M5 (47 bits), M7 (33 bits)
-     - 0.7 to 636.3
+     - M5 (48 bits), M7 (32 bits)
+     - 0.7 to 629.6
    * - ``scan_out``
      - out
      - 80
-     - M5 (52 bits), M7 (28 bits)
-     - 314.9 to 322.5
+     - M5 (48 bits), M7 (32 bits)
+     - 311.3 to 319.4
 
-The positions above are those of release 1.x. The faster grade (three
-engines a tile, release 2.0) has a block of 688.716 x 423.630 um with the same
-pins on the same edges and layers, except that the scan interface has 96
-chains, and the south edge's centre is at x = 344.4 um. The positions of its
-final layout (build ``rel2``) are below, and its hand-off LEF gives each bit.
+The positions above are those of release 1.x. The faster grade (three engines a
+tile, release 2.0) has a block of 687.204 x 422.550 um with the same pins on the
+same edges and layers, except that the scan interface has 96 chains, and the
+south edge's centre is at x = 343.6 um. The positions of its final layout (build
+``fl-e3-8d39250``) are below, written by ``scripts/pin_table.py`` from the final
+DEF, and its hand-off LEF gives each bit.
 
 .. list-table:: Pins of the faster grade
    :header-rows: 1
@@ -178,33 +180,35 @@ final layout (build ``rel2``) are below, and its hand-off LEF gives each bit.
    * - ``snap_in_valid``, ``snap_in_last``, ``snap_in_data``, ``snap_in_ready``
      - west
      - M4 (78 bits), M6 (53 bits)
-     - y 235.5 to 252.8
+     - y 239.2 to 248.8
    * - ``res_out_valid``, ``res_out_last``, ``res_out_data``, ``res_out_ready``
      - east
      - M4 (38 bits), M6 (29 bits)
-     - y 219.7 to 272.3
+     - y 266.7 to 273.4
    * - ``clk``, ``rst_n``
      - south
-     - M7, M5
-     - x 345.4, 349.3
+     - M5, M7
+     - x 348.5, 348.5
    * - ``ring_clk``, ``ring_rst_n``, ``ring_in``, ``ring_en``, ``ring_update``,
        ``ring_out``
      - south
      - M5 and M7
-     - x 333.4 to 342.2
+     - x 335.2 to 342.4
    * - ``scan_out[95:0]``
      - south
-     - M5 (62 bits), M7 (34 bits)
-     - x 339.8 to 348.9
+     - M5 (63 bits), M7 (33 bits)
+     - x 338.9 to 348.6
    * - ``scan_in[95:0]``, ``scan_en``, ``test_mode``
      - south
      - M5 and M7
-     - x 0.7 to 687.9
+     - x 0.7 to 686.5
 
 ``clk``, ``rst_n``, the ring pins and ``scan_out`` sit at the centre of the
-south edge, about the gap between tiles 6 and 5 (x 316.6 to 320.5 um), where
-their wires reach the spine. ``scan_en``, ``test_mode`` and ``scan_in`` are
-spread along the edge. The supply pins are described under Supplies.
+south edge, about the gap between tiles 6 and 5 (x 313.2 to 317.2 um, and 341.7
+to 345.6 um in the faster grade), where their wires reach the spine.
+``scan_in`` is spread along the edge. ``scan_en`` and ``test_mode`` stand near
+x = 80 um in release 1.x and beside the centre in the faster grade. The supply
+pins are described under Supplies.
 
 Clock and port budgets
 ----------------------
@@ -502,16 +506,16 @@ characterized.
      - 213
 
 The longest chain holds 1,796 flops against the limit of 2,000 (the lengths of
-build ``p17`` and the tile of ``so-tile2``, and CI's scan shift simulation at
+the top and the tile of build ``fl-8d39250``, and CI's scan shift simulation at
 commit 106d1a2). Left out of the chains are the SRAMs and 18 flops of the top:
 the eight flops of the four reset synchronizers, which keep an asynchronous
 reset, and the ten flops of the two-flop synchronizers of the ring's crossings.
 Every tile flop is on a chain.
 
 The faster grade has 96 chains. Chain 10t + p (0 to 79) is chain p of tile t,
-of 1,763 or 1,764 flops, with one or two spine flops beside its output (1,765
-flops). Chains 80 to 94 hold the other spine flops on ``clk`` (1,271 or 1,272),
-and chain 95 the ring's 213 flops on ``ring_clk`` (build ``rel2``).
+of 1,763 or 1,764 flops, with one spine flop beside its output (1,764 or 1,765
+flops). Chains 80 to 94 hold the other spine flops on ``clk`` (1,272 each), and
+chain 95 the ring's 213 flops on ``ring_clk`` (build ``fl-e3-8d39250``).
 
 .. list-table:: Test modes
    :header-rows: 1

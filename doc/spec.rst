@@ -48,13 +48,13 @@ its place in the fold from its ``tile_id`` input.
    * - SRAMs
      - 4 of 256x256, 8 of 256x64, 2 of 128x64
    * - Outline
-     - 637.092 x 391.230 um (1.63:1), tiles of 155.196 x 128.520 um
+     - 630.396 x 386.910 um (1.63:1), tiles of 153.522 x 126.360 um
    * - Standard cells, synthesized and in the final layout, without taps and
        fill
-     - tile 83,633 and 93,957, top 79,178 and 112,229, block 748,242 and
+     - tile 79,873 and 93,957, top 76,861 and 112,229, block 715,845 and
        863,885
    * - Registers
-     - 14,355 a tile, 18,133 in the top, 132,973 in the block
+     - 14,355 a tile, 18,134 in the top, 132,974 in the block
 
 The figures of the table other than the engine count and the frame are those
 of release 1.x. The faster grade is given under Grades below.
@@ -103,12 +103,12 @@ modules, clocks, modes, ports and budgets are the same in every grade.
      - 3, 6 cycles
      - 4, 5 cycles
    * - Tile, synthesized cells
-     - 83,633
-     - 101,767 (101,308 in the trial with 8 scan ports)
+     - 79,873
+     - 100,283
      - 107,727 at best (gate 105,000)
    * - Top's own synthesized cells
-     - 79,200
-     - 82,302
+     - 76,883
+     - 83,537
      -
    * - Park port reserved by row moves
      - 40 of 72 cycles
@@ -780,7 +780,7 @@ macro's enable stays high with no clock and the capture is missed.
 Floorplan
 ---------
 
-The block is a rectangle of 637.092 x 391.230 um (1.63:1) with the spine
+The block is a rectangle of 630.396 x 386.910 um (1.63:1) with the spine
 running east to west through its middle. Tiles 0 to 3 stand in the north row
 from west to east, and tiles 4 to 7 in the south row from east to west, so each
 tile t is next to tile t+1 for the Jacobi exchange. South tiles are placed R0
@@ -842,8 +842,8 @@ keep their RTL names through synthesis and layout, so each is counted with the
 unit whose instance prefix it carries. Combinational cells, which synthesis
 numbers, go with the unit that most of their loads belong to, and a cell that
 feeds only tile pins or ports goes with the unit that drives it. A few cells
-feed more than one unit (1,437 of the tile's 69,160 combinational cells and 65
-of the top's 61,003). Cells that are not in the synthesized netlist were added
+feed more than one unit (1,374 of the tile's 65,400 combinational cells and 63
+of the top's 58,685). Cells that are not in the synthesized netlist were added
 by layout. Added buffers and inverters have rows of their own, those on a clock
 net as the clock tree, and added logic (cells restructured by timing repair and
 tie cells) is counted with the units. Areas are the cells' LEF outlines.
@@ -861,72 +861,72 @@ tie cells) is counted with the units. Areas are the cells' LEF outlines.
      - Final area (um2)
    * - Engine 0, vectoring
      - ``g_engine[0]``
-     - 29,740
+     - 27,856
      - 3,048
-     - 3,800.4
+     - 3,632.8
      - 29,514
      - 4,009.8
    * - Engine 1
      - ``g_engine[1]``
-     - 19,013
+     - 17,299
      - 2,080
-     - 2,470.3
+     - 2,339.9
      - 18,842
      - 2,613.0
    * - Factor slots
      - ``u_slots``
-     - 15,327
+     - 15,317
      - 2,405
-     - 2,319.0
+     - 2,304.4
      - 15,227
      - 2,536.7
    * - Tile control, the seven parts below
      -
-     - 19,553
+     - 19,401
      - 6,822
-     - 3,139.4
+     - 3,126.8
      - 19,633
      - 3,670.9
    * - Column issue, x delay chains and snapshot taps
      - ``u_column``
-     - 8,123
+     - 8,136
      - 3,466
-     - 1,384.1
+     - 1,387.2
      - 8,050
      - 1,643.3
    * - Jacobi step control and exchange
      - ``u_jacobi``
-     - 5,430
+     - 5,399
      - 1,256
-     - 795.0
+     - 789.9
      - 5,349
      - 885.7
    * - Direction word receive
      - ``u_bcast_rx``
-     - 4,254
+     - 4,122
      - 990
-     - 598.5
+     - 588.0
      - 4,368
      - 689.4
    * - Snapshot delay line
      - ``u_snap``
-     - 537
+     - 538
      - 268
-     - 90.4
+     - 90.5
      - 535
      - 110.5
    * - Fold table
      - ``u_fold``
-     - 296
+     - 294
      - 253
-     - 77.2
+     - 77.0
      - 417
      - 101.2
    * - Frame phase and activity
      - ``u_control``
-     - 79
+     - 78
      - 20
-     - 10.9
+     - 10.8
      - 82
      - 12.5
    * - Pin registers and their clock gates
@@ -954,9 +954,9 @@ tie cells) is counted with the units. Areas are the cells' LEF outlines.
      - 162.7
    * - Standard cells without taps and fill
      -
-     - 83,633
+     - 79,873
      - 14,355
-     - 11,729.1
+     - 11,403.8
      - 93,957
      - 13,748.9
    * - Taps
@@ -975,9 +975,9 @@ tie cells) is counted with the units. Areas are the cells' LEF outlines.
      - 5,520.3
    * - All instances
      -
-     - 83,633
+     - 79,873
      - 14,355
-     - 11,729.1
+     - 11,403.8
      - 158,818
      - 19,337.6
 
@@ -994,56 +994,56 @@ tie cells) is counted with the units. Areas are the cells' LEF outlines.
      - Final area (um2)
    * - Snapshot input
      - ``u_snap_in``, ``u_input_gate``, ``snap_offered``
-     - 4,690
+     - 4,791
      - 1,459
-     - 743.9
+     - 750.8
      - 4,697
      - 858.7
    * - Snapshot buffer, and 4 SRAMs
      - ``u_snap_buf``
      - 6,896
      - 2,627
-     - 1,075.2
+     - 1,075.0
      - 6,897
      - 1,310.4
    * - Scheduler
      - ``u_sched``
-     - 10,465
-     - 2,562
-     - 1,508.8
+     - 10,356
+     - 2,563
+     - 1,501.4
      - 10,390
      - 1,700.6
    * - Broadcast spine
      - ``u_bcast``
-     - 1,707
+     - 1,701
      - 832
-     - 296.7
+     - 296.4
      - 1,702
      - 386.6
    * - Factor park, and 8 SRAMs
      - ``u_park_control``, ``u_park_gate``, ``g_park[0]`` to ``g_park[7]``
-     - 24,344
+     - 24,043
      - 5,206
-     - 3,326.9
+     - 3,302.8
      - 24,353
      - 3,731.4
    * - Vector store, and 2 SRAMs
      - ``u_vstore``, ``u_vstore_gate``
-     - 28,628
+     - 26,643
      - 4,712
-     - 3,941.3
+     - 3,788.2
      - 28,569
      - 4,337.2
    * - Result output
      - ``u_res_out``, ``u_output_gate``
-     - 1,163
+     - 1,158
      - 340
-     - 190.8
+     - 190.2
      - 1,165
      - 218.3
    * - Ring and its core side
      - ``u_ring``, ``u_config``, ``saturation_event``
-     - 1,188
+     - 1,180
      - 362
      - 180.2
      - 1,188
@@ -1051,9 +1051,9 @@ tie cells) is counted with the units. Areas are the cells' LEF outlines.
    * - Clock and reset
      - ``u_reset``, ``tile_reset``, ``tile_gate_force``, ``g_tile[0]`` to
        ``g_tile[7]``
-     - 97
+     - 93
      - 33
-     - 16.5
+     - 16.4
      - 104
      - 19.9
    * - Buffers and inverters added in layout
@@ -1080,9 +1080,9 @@ tie cells) is counted with the units. Areas are the cells' LEF outlines.
      - 6.6
    * - Standard cells without taps and fill
      -
-     - 79,178
-     - 18,133
-     - 11,280.4
+     - 76,861
+     - 18,134
+     - 11,101.3
      - 112,229
      - 16,175.7
    * - Taps
@@ -1108,14 +1108,14 @@ tie cells) is counted with the units. Areas are the cells' LEF outlines.
      -
    * - All instances
      -
-     - 79,200
-     - 18,133
-     - 11,280.4
+     - 76,883
+     - 18,134
+     - 11,101.3
      - 338,757
      - 57,910.2
 
 The areas leave out the macros. The SRAMs take 17,512.2 um2 by their outlines
-and the tiles 159,566.3 um2. The synthesis log gives the top 28,479.7 um2,
+and the tiles 155,192.3 um2. The synthesis log gives the top 28,300.6 um2,
 because it counts the SRAMs at their Liberty area (17,199.3 um2).
 
 Tile size
@@ -1128,37 +1128,35 @@ w and h the tile core's width and height, four tiles side by side and two tiles
 with the 130 um spine between them give 4w = 1.6 (2h + 130), which with w h = A
 is 3.2 h^2 + 208 h - 4A = 0.
 
-.. list-table:: Tile outline at RTL freeze
+.. list-table:: Tile outline of release 1.x
    :header-rows: 1
    :widths: 35 65
 
    * - Step
      - Value
    * - Synthesized cell area
-     - 11,729.1 um2 (83,633 cells)
+     - 11,403.8 um2 (79,873 cells)
    * - Core area A
-     - 11,729.1 x 1.12 / 0.68 = 19,318.5 um2
+     - 11,403.8 x 1.12 / 0.68 = 18,782.7 um2
    * - Shape
-     - h = 126.26 um, w = A / h = 153.01 um
+     - h = 124.14 um, w = A / h = 151.31 um
    * - Core, rounded up to whole sites (0.054 um) and rows (0.270 um)
-     - 153.036 x 126.360 um, 2,834 sites by 468 rows, 19,337.6 um2
+     - 151.362 x 124.200 um, 2,803 sites by 460 rows, 18,799.2 um2
    * - Die, with a 1.08 um margin
-     - 155.196 x 128.520 um
+     - 153.522 x 126.360 um
    * - Cells in the core
-     - 60.7% synthesized, 66.1% after the scan swap, 68.9% placed (CI
+     - 60.7% synthesized, 66.2% after the scan swap, 68.9% placed (CI
        floorplan check at 106d1a2), 71.1% final (13,748.9 um2)
 
 The scan swap makes each of the 14,355 flops 0.27 um wider (an SDFH against the
-DFFHQN of the same drive), 1,046.5 um2 in all. The floorplan script sums that
-growth into the cell area, but it forms each flop's term in whole database
-units, which truncates the term to zero. The outline therefore rests on the
-synthesized area alone, and the 12% allowance holds the scan flops. At four
+DFFHQN of the same drive), 1,046.5 um2 in all. At two engines the floorplan
+script leaves that growth out of the cell area. The outline therefore rests on
+the synthesized area alone, and the 12% allowance holds the scan flops. At four
 engines the tile would have been about 177 x 132 um (run ``t1-synth``), and the
 first estimate, with about 35,000 cells a tile, was 99 x 74 um.
 
-The faster grade counts the scan growth in floating point and allows 3% for
-the cells of placement, the clock tree and repair. Release 1.x keeps its
-outline, so the two-engine build is unchanged.
+The faster grade adds the scan growth to the cell area and allows 3% for the
+cells of placement, the clock tree and repair.
 
 .. list-table:: Tile outline of the faster grade (three engines)
    :header-rows: 1
@@ -1167,28 +1165,29 @@ outline, so the two-engine build is unchanged.
    * - Step
      - Value
    * - Synthesized cell area
-     - 14,317.8 um2 (101,767 cells, 17,635 registers, 10 scan ports)
+     - 14,224.0 um2 (100,283 cells, 17,635 registers, 10 scan ports)
    * - Scan growth
      - 1,285.6 um2
    * - Core area A
-     - (14,317.8 + 1,285.6) x 1.03 / 0.68 = 23,634.6 um2
+     - (14,224.0 + 1,285.6) x 1.03 / 0.68 = 23,492.5 um2
    * - Core, rounded up to whole sites and rows
-     - 165.942 x 142.560 um, 23,656.7 um2
+     - 165.564 x 142.020 um, 23,513.4 um2
    * - Die, with a 1.08 um margin
-     - 168.102 x 144.720 um
+     - 167.724 x 144.180 um
    * - Cells in the core
      - 68.5% placed (16,208.7 um2)
 
 Tile pins
 ~~~~~~~~~
 
-The tile has 663 signal pins and its clock pin, all on the 155.196 um edge that
+The tile has 663 signal pins and its clock pin, all on the 153.522 um edge that
 faces the spine (north in the tile's own frame, so south in the mirrored north
 row). The floorplan script places them on M3 and M5 in one group for each
-interface and spreads them over the whole edge, at least 0.9 x 155.196 x 2 /
+interface and spreads them over the whole edge, at least 0.9 x 153.522 x 2 /
 664 = 0.42 um apart, because groups packed at one place overflowed the top's
 routing at the tile edge. Each group then lands near the spine logic it
-connects to. The positions of the final tile layout are:
+connects to. The positions below are those of the final tile layout of build
+``fl-8d39250``, written by ``scripts/pin_table.py`` from the final DEF:
 
 .. list-table:: Tile pin groups, x along the pin edge
    :header-rows: 1
@@ -1200,40 +1199,40 @@ connects to. The positions of the final tile layout are:
      - x (um)
    * - Broadcast in
      - ``bcast_in_word``, ``bcast_in_valid`` (160)
-     - M5
-     - 0.7 to 69.4
+     - M3
+     - 0.5 to 69.2
    * - Control
      - ``tile_id``, ``ctl_*`` (28)
      - M5
-     - 69.9 to 81.5
+     - 11.1 to 22.8
    * - Park write
      - ``park_wr_*`` (80)
-     - M5
-     - 81.9 to 116.1
+     - M3
+     - 77.4 to 111.6
    * - Park read
      - ``park_rd_*`` (80)
-     - M5
-     - 116.5 to 150.6
+     - M3
+     - 112.0 to 146.1
    * - Clock
      - ``clk``
-     - M5
-     - 151.1
+     - M3
+     - 146.6
    * - Scan
      - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out`` (18)
      - M3
-     - 18.7 to 26.0
+     - 69.7 to 77.0
    * - Snapshot
      - ``snap_data`` (64)
-     - M3
-     - 26.5 to 53.7
+     - M5
+     - 40.5 to 67.7
    * - Exchange
      - ``xchg_*`` (193)
-     - M3
-     - 54.1 to 137.1
+     - M5
+     - 68.1 to 151.1
    * - Broadcast out
      - ``bcast_out_word``, ``bcast_out_valid`` (40)
-     - M3
-     - 137.5 to 154.3
+     - M5
+     - 23.2 to 40.0
 
 The tile's supply pins and grid are given under Power and IR drop.
 
@@ -1257,22 +1256,22 @@ The top's floorplan script builds the outline from the tile's LEF size, the 4 um
 gap between tiles, the 130 um spine and a 2.16 um margin, and rounds the core to
 the nearest site and row.
 
-.. list-table:: Block outline at RTL freeze
+.. list-table:: Block outline of release 1.x
    :header-rows: 1
    :widths: 30 70
 
    * - Dimension
      - Derivation
    * - Core width
-     - 4 tiles of 155.196 um and 3 gaps of 4 um, 632.784 um, to the nearest
-       site: 632.772 um
+     - 4 tiles of 153.522 um and 3 gaps of 4 um, 626.088 um, to the nearest
+       site: 626.076 um
    * - Core height
-     - 2 tiles of 128.520 um and the 130 um spine, 387.040 um, to the nearest
-       row: 386.910 um, which leaves 129.87 um between the tile rows
+     - 2 tiles of 126.360 um and the 130 um spine, 382.720 um, to the nearest
+       row: 382.590 um, which leaves 129.87 um between the tile rows
    * - Die
-     - core and a 2.16 um margin on each side: 637.092 x 391.230 um, 1.63:1
+     - core and a 2.16 um margin on each side: 630.396 x 386.910 um, 1.63:1
    * - Area
-     - 0.2492 mm2, of which the tiles take 0.1596 mm2
+     - 0.2439 mm2, of which the tiles take 0.1552 mm2
 
 .. list-table:: Channels
    :header-rows: 1
@@ -1281,7 +1280,7 @@ the nearest site and row.
    * - Channel
      - Width
    * - Between tiles in a row
-     - 4 um (3.924 to 4.068 um, since tile origins are on the site grid)
+     - 4 um (4.014 um as placed)
    * - Spine macro to its tile row
      - 8 um
    * - Pin channel in the middle of a bank
@@ -1293,15 +1292,15 @@ the nearest site and row.
    * - Block edge
      - 2.16 um
 
-All plain channels are within the 12 um limit. Along the spine's 633 um, the
-macros take 4 x 33.25 + 5 x 16.72 = 217 um. That leaves about 97 um west of
-column 0 for the snapshot input, about 198 um between columns 1 and 2 for the
-scheduler, the broadcast lanes, the ring and the clock entry, and about 80 um
+All plain channels are within the 12 um limit. Along the spine's 626 um, the
+macros take 4 x 33.25 + 5 x 16.72 = 217 um. That leaves about 96 um west of
+column 0 for the snapshot input, about 195 um between columns 1 and 2 for the
+scheduler, the broadcast lanes, the ring and the clock entry, and about 79 um
 between column 3 and the vector store for the V rotation engine and the result
-output. The SRAMs take 17,512 um2 of the spine's 82,180 um2.
+output. The SRAMs take 17,512 um2 of the spine's 81,310 um2.
 
-The top has 131 signal pins on the west edge (391 um), 67 on the east edge and
-170 on the south edge (637 um), far below the edges' capacity. Their sides,
+The top has 131 signal pins on the west edge (387 um), 67 on the east edge and
+170 on the south edge (630 um), far below the edges' capacity. Their sides,
 layers and places are given in the `Integration notes <integration.rst>`__.
 
 Power and IR drop
@@ -1340,8 +1339,8 @@ Bump map
 The bumps form a 50 um array over the die, with the first bump centre 25 um from
 the die origin on both axes. The bump in column i and row j (both from 0) is VDD
 when i + j is even and VSS when it is odd, so both nets alternate along every
-row and every column. On the die of 637.092 x 391.230 um that is 13 columns and
-8 rows, 52 bumps of each net. A bump's pad is 16 um square. Each net's bumps are
+row and every column. On the die of 630.396 x 386.910 um that is 12 columns and
+8 rows, 48 bumps of each net. A bump's pad is 16 um square. Each net's bumps are
 71 um apart on the diagonals, and every tile has bumps of both nets over it.
 
 Power grid
@@ -1495,7 +1494,7 @@ test enable, which is ``scan_en`` or ``test_mode``.
 
 Only the flops of the reset synchronizers keep an asynchronous reset. They and
 the flops of the two-flop synchronizers are left out of scan, 18 of the top's
-18,133 registers: the eight flops of the four reset synchronizers in
+18,134 registers: the eight flops of the four reset synchronizers in
 ``u_reset`` and the ten synchronizer flops of the ring crossings
 (``u_config.u_request_sync``, ``u_ring.u_config_sync`` and
 ``u_ring.u_status_sync``). Every flop of the tile is on a chain. All other flops
