@@ -97,6 +97,15 @@ proc overloaded_pins {} {
   return $found
 }
 
+# endpoints that miss hold on the extracted parasitics
+proc hold_failing_pins {} {
+  set pins {}
+  foreach path_end [find_timing_paths -path_delay min -slack_max 0.0 -group_path_count 1000 -endpoint_path_count 1] {
+    lappend pins [get_property $path_end endpoint]
+  }
+  return $pins
+}
+
 proc pin_location {pin} {
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   lassign [[sta::sta_to_db_pin $pin] getAvgXY] - x y
@@ -115,7 +124,11 @@ while {1} {
   set routed_hold [sta::worst_slack -min]
   set routed_overloads [overloaded_pins]
   set routed_ports [unbuffered_inputs]
-  puts "eco: round $round setup $routed_setup hold $routed_hold overloaded nets [dict size $routed_overloads] unbuffered inputs [llength $routed_ports]"
+  # After a round the repair can judge hold met on the estimates of global routing while the extraction
+  # still finds it missed (by 0.5 ps at two input ports of the three-engine top), so those endpoints get
+  # a buffer of their own ahead of the pin.
+  set routed_hold_pins [expr {$round > 0 && $routed_hold < 0 ? [hold_failing_pins] : {}}]
+  puts "eco: round $round setup $routed_setup hold $routed_hold overloaded nets [dict size $routed_overloads] unbuffered inputs [llength $routed_ports] hold endpoints [llength $routed_hold_pins]"
   # hold within the margin calls for the first round only, as later ones would not gain it back
   set hold_floor [expr {$round == 0 ? $hold_margin : 0}]
   if {!($routed_setup < 0 || $routed_hold < $hold_floor || [dict size $routed_overloads] > 0 || [llength $routed_ports] > 0)} {
@@ -160,6 +173,10 @@ while {1} {
     set middle [list [expr {($driver_x + $sum_x / [llength $loads]) / 2}] [expr {($driver_y + $sum_y / [llength $loads]) / 2}]]
     insert_buffer -load_pins $loads -location $middle -buffer_cell BUFx12f_ASAP7_75t_R \
       -buffer_name load_buffer -net_name load_net
+  }
+  foreach pin $routed_hold_pins {
+    insert_buffer -load_pins $pin -location [pin_location $pin] -buffer_cell BUFx2_ASAP7_75t_R \
+      -buffer_name hold_buffer -net_name hold_net
   }
   # hold first, then setup again: one combined pass left setup misses behind the hold buffers. Setup keeps
   # the 10 ps that the clock check allows between the top's and the block's mean arrival, since flat

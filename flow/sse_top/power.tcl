@@ -49,3 +49,42 @@ add_pdn_connect -grid srams -layers {M4 M5}
 add_pdn_connect -grid srams -layers {M5 M6}
 
 pdngen
+
+# Where an M7 stripe of the block's grid ends on an M6 strap, the grid adds a one-row via array at each
+# edge of that strap beside its full array, and the two break the deck's cut spacing (232 router
+# markers on V6 in the first routed top of 630.396 um). The full array already joins the layers, so any
+# V6 array that lies within 0.1 um of a taller one on the same stripe is removed.
+set edge_arrays {}
+foreach net {VDD VSS} {
+  foreach swire [[[ord::get_db_block] findNet $net] getSWires] {
+    set columns [dict create]
+    foreach box [$swire getWires] {
+      if {![$box isVia]} {
+        continue
+      }
+      set via [$box getBlockVia]
+      if {$via eq "NULL" || ![string match via6_7_* [$via getName]]} {
+        continue
+      }
+      dict lappend columns [$box xMin] $box
+    }
+    dict for {x boxes} $columns {
+      foreach box $boxes {
+        foreach other $boxes {
+          set height [expr {[$box yMax] - [$box yMin]}]
+          if {$other eq $box || [$other yMax] - [$other yMin] <= $height} {
+            continue
+          }
+          if {[$box yMax] > [$other yMin] - 100 && [$box yMin] < [$other yMax] + 100} {
+            lappend edge_arrays $box
+            break
+          }
+        }
+      }
+    }
+  }
+}
+foreach box $edge_arrays {
+  odb::dbSBox_destroy $box
+}
+puts "power: removed [llength $edge_arrays] edge via arrays on V6"
