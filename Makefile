@@ -166,6 +166,7 @@ signoff:
 	wait $$released || status=1; \
 	cat build/layouts_released.log; \
 	$(MAKE) ENGINES=2 layout-hashes || status=1; \
+	$(MAKE) ENGINES=2 THREADS=$(RELEASED_THREADS) signoff-grade || status=1; \
 	$(MAKE) ENGINES=$(FAST_ENGINES) signoff-grade || status=1; \
 	exit $$status
 
@@ -182,9 +183,9 @@ signoff-grade:
 	for check in $(OWN_CHECKS); do $(MAKE) $$check || status=1; done; \
 	exit $$status
 
-# the final DEF and netlist of each level against those of release 1.0, and the same comparison on a copy whose
+# the final DEF and netlist of each level against those of release 1.1, and the same comparison on a copy whose
 # tile DEF has one instance moved, which must end as a fault
-LAYOUT_RECORD := runs/layouts_1.0.sha256
+LAYOUT_RECORD := runs/layouts_1.1.sha256
 LAYOUT_BAD := build/layouts_bad
 
 .PHONY: layout-hashes layout-hashes-bad
