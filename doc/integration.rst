@@ -18,7 +18,7 @@ on the east edge and all other ports on the south edge, with ``clk`` and
 ``rst_n`` within 5 um of the edge's centre (x = 315.2 um). West and east pins
 are on M4 and M6, south pins on M5 and M7, at least two tracks apart. Within
 those rules the pin placer chooses the places in each build, so the places below
-are those of the final layout of build ``fl-8d39250``, and the hand-off LEF
+are those of the final layout of build ``fl-c0413ba``, and the hand-off LEF
 gives each bit. Coordinates count from the lower left corner of the die. The
 tables are written by ``scripts/pin_table.py`` from the final DEF.
 
@@ -166,7 +166,7 @@ The positions above are those of release 1.x. The faster grade (three engines a
 tile, release 2.0) has a block of 687.204 x 422.550 um with the same pins on the
 same edges and layers, except that the scan interface has 96 chains, and the
 south edge's centre is at x = 343.6 um. The positions of its final layout (build
-``fl-e3-8d39250``) are below, written by ``scripts/pin_table.py`` from the final
+``fl-e3-c0413ba``) are below, written by ``scripts/pin_table.py`` from the final
 DEF, and its hand-off LEF gives each bit.
 
 .. list-table:: Pins of the faster grade
@@ -506,7 +506,7 @@ characterized.
      - 213
 
 The longest chain holds 1,796 flops against the limit of 2,000 (the lengths of
-the top and the tile of build ``fl-8d39250``, and CI's scan shift simulation at
+the top and the tile of build ``fl-c0413ba``, and CI's scan shift simulation at
 commit 106d1a2). Left out of the chains are the SRAMs and 18 flops of the top:
 the eight flops of the four reset synchronizers, which keep an asynchronous
 reset, and the ten flops of the two-flop synchronizers of the ring's crossings.
@@ -515,7 +515,7 @@ Every tile flop is on a chain.
 The faster grade has 96 chains. Chain 10t + p (0 to 79) is chain p of tile t,
 of 1,763 or 1,764 flops, with one spine flop beside its output (1,764 or 1,765
 flops). Chains 80 to 94 hold the other spine flops on ``clk`` (1,272 each), and
-chain 95 the ring's 213 flops on ``ring_clk`` (build ``fl-e3-8d39250``).
+chain 95 the ring's 213 flops on ``ring_clk`` (build ``fl-e3-c0413ba``).
 
 .. list-table:: Test modes
    :header-rows: 1

@@ -51,8 +51,8 @@ its place in the fold from its ``tile_id`` input.
      - 630.396 x 386.910 um (1.63:1), tiles of 153.522 x 126.360 um
    * - Standard cells, synthesized and in the final layout, without taps and
        fill
-     - tile 79,873 and 93,957, top 76,861 and 112,229, block 715,845 and
-       863,885
+     - tile 79,873 and 91,148, top 76,861 and 116,569, block 715,845 and
+       845,753
    * - Registers
      - 14,355 a tile, 18,134 in the top, 132,974 in the block
 
@@ -848,7 +848,7 @@ by layout. Added buffers and inverters have rows of their own, those on a clock
 net as the clock tree, and added logic (cells restructured by timing repair and
 tie cells) is counted with the units. Areas are the cells' LEF outlines.
 
-.. list-table:: Cells of ``sse_tile``: ``build/sse_tile/synth.v`` and ``final.v`` of the tile layout of commit 3daadb8, run ``so-tile2``
+.. list-table:: Cells of ``sse_tile``: ``build/sse_tile/synth.v`` and ``final.v`` of build ``fl-c0413ba``
    :header-rows: 1
    :widths: 27 21 10 10 10 11 11
 
@@ -864,71 +864,71 @@ tie cells) is counted with the units. Areas are the cells' LEF outlines.
      - 27,856
      - 3,048
      - 3,632.8
-     - 29,514
-     - 4,009.8
+     - 27,565
+     - 3,844.5
    * - Engine 1
      - ``g_engine[1]``
      - 17,299
      - 2,080
      - 2,339.9
-     - 18,842
-     - 2,613.0
+     - 17,189
+     - 2,490.9
    * - Factor slots
      - ``u_slots``
      - 15,317
      - 2,405
      - 2,304.4
-     - 15,227
-     - 2,536.7
+     - 15,222
+     - 2,519.1
    * - Tile control, the seven parts below
      -
      - 19,401
      - 6,822
      - 3,126.8
-     - 19,633
-     - 3,670.9
+     - 19,483
+     - 3,672.3
    * - Column issue, x delay chains and snapshot taps
      - ``u_column``
      - 8,136
      - 3,466
      - 1,387.2
-     - 8,050
-     - 1,643.3
+     - 8,109
+     - 1,651.2
    * - Jacobi step control and exchange
      - ``u_jacobi``
      - 5,399
      - 1,256
      - 789.9
-     - 5,349
-     - 885.7
+     - 5,353
+     - 887.8
    * - Direction word receive
      - ``u_bcast_rx``
      - 4,122
      - 990
      - 588.0
-     - 4,368
-     - 689.4
+     - 4,168
+     - 678.2
    * - Snapshot delay line
      - ``u_snap``
      - 538
      - 268
      - 90.5
-     - 535
-     - 110.5
+     - 530
+     - 110.4
    * - Fold table
      - ``u_fold``
      - 294
      - 253
      - 77.0
-     - 417
-     - 101.2
+     - 415
+     - 101.3
    * - Frame phase and activity
      - ``u_control``
      - 78
      - 20
      - 10.8
-     - 82
-     - 12.5
+     - 78
+     - 12.4
    * - Pin registers and their clock gates
      - ``*_q``, ``reset``, ``bcast_out_*``, ``park_rd_data``,
        ``ctl_status``, ``u_lane_gate``, ``u_xchg_gate``, ``u_emit_gate``,
@@ -936,52 +936,52 @@ tie cells) is counted with the units. Areas are the cells' LEF outlines.
      - 834
      - 569
      - 183.3
-     - 832
-     - 228.2
+     - 830
+     - 230.9
    * - Buffers and inverters added in layout
      -
      -
      -
      -
-     - 9,939
-     - 755.8
+     - 10,803
+     - 892.2
    * - Clock tree
      -
      -
      -
      -
-     - 802
-     - 162.7
+     - 886
+     - 175.8
    * - Standard cells without taps and fill
      -
      - 79,873
      - 14,355
      - 11,403.8
-     - 93,957
-     - 13,748.9
+     - 91,148
+     - 13,594.8
    * - Taps
      -
      -
      -
      -
-     - 2,346
-     - 68.4
+     - 2,306
+     - 67.2
    * - Fill and decap
      -
      -
      -
      -
-     - 62,515
-     - 5,520.3
+     - 51,314
+     - 5,137.1
    * - All instances
      -
      - 79,873
      - 14,355
      - 11,403.8
-     - 158,818
-     - 19,337.6
+     - 144,768
+     - 18,799.2
 
-.. list-table:: Cells of ``sse_top`` without its tiles: ``build/sse_top/synth.v`` and ``final.v`` of build ``p23`` (commit 105dd11)
+.. list-table:: Cells of ``sse_top`` without its tiles: ``build/sse_top/synth.v`` and ``final.v`` of build ``fl-c0413ba``
    :header-rows: 1
    :widths: 27 21 10 10 10 11 11
 
@@ -997,79 +997,79 @@ tie cells) is counted with the units. Areas are the cells' LEF outlines.
      - 4,791
      - 1,459
      - 750.8
-     - 4,697
-     - 858.7
+     - 4,785
+     - 863.7
    * - Snapshot buffer, and 4 SRAMs
      - ``u_snap_buf``
      - 6,896
      - 2,627
      - 1,075.0
-     - 6,897
-     - 1,310.4
+     - 6,896
+     - 1,308.6
    * - Scheduler
      - ``u_sched``
      - 10,356
      - 2,563
      - 1,501.4
-     - 10,390
-     - 1,700.6
+     - 10,284
+     - 1,710.6
    * - Broadcast spine
      - ``u_bcast``
      - 1,701
      - 832
      - 296.4
-     - 1,702
-     - 386.6
+     - 1,694
+     - 391.8
    * - Factor park, and 8 SRAMs
      - ``u_park_control``, ``u_park_gate``, ``g_park[0]`` to ``g_park[7]``
      - 24,043
      - 5,206
      - 3,302.8
-     - 24,353
-     - 3,731.4
+     - 24,037
+     - 3,742.1
    * - Vector store, and 2 SRAMs
      - ``u_vstore``, ``u_vstore_gate``
      - 26,643
      - 4,712
      - 3,788.2
-     - 28,569
-     - 4,337.2
+     - 26,553
+     - 4,261.9
    * - Result output
      - ``u_res_out``, ``u_output_gate``
      - 1,158
      - 340
      - 190.2
-     - 1,165
-     - 218.3
+     - 1,156
+     - 217.0
    * - Ring and its core side
      - ``u_ring``, ``u_config``, ``saturation_event``
      - 1,180
      - 362
      - 180.2
-     - 1,188
-     - 206.0
+     - 1,182
+     - 206.7
    * - Clock and reset
      - ``u_reset``, ``tile_reset``, ``tile_gate_force``, ``g_tile[0]`` to
        ``g_tile[7]``
      - 93
      - 33
      - 16.4
-     - 104
-     - 19.9
+     - 99
+     - 19.6
    * - Buffers and inverters added in layout
      -
      -
      -
      -
-     - 31,089
-     - 3,125.3
+     - 37,593
+     - 3,662.3
    * - Clock tree
      -
      -
      -
      -
-     - 1,923
-     - 274.5
+     - 2,138
+     - 272.3
    * - Tie cells at tile pins (``tile_id``, and the exchange inputs that tiles
        0 and 7 do not use)
      -
@@ -1083,22 +1083,22 @@ tie cells) is counted with the units. Areas are the cells' LEF outlines.
      - 76,861
      - 18,134
      - 11,101.3
-     - 112,229
-     - 16,175.7
+     - 116,569
+     - 16,663.4
    * - Taps
      -
      -
      -
      -
-     - 10,115
-     - 295.0
+     - 10,025
+     - 292.3
    * - Fill and decap
      -
      -
      -
      -
-     - 216,413
-     - 41,439.6
+     - 211,517
+     - 40,113.8
    * - Macros: the 14 SRAMs of the units above and the 8 tiles
      - ``u_tile0`` to ``u_tile7``
      - 22
@@ -1111,8 +1111,8 @@ tie cells) is counted with the units. Areas are the cells' LEF outlines.
      - 76,883
      - 18,134
      - 11,101.3
-     - 338,757
-     - 57,910.2
+     - 338,133
+     - 57,069.5
 
 The areas leave out the macros. The SRAMs take 17,512.2 um2 by their outlines
 and the tiles 155,192.3 um2. The synthesis log gives the top 28,300.6 um2,
@@ -1145,8 +1145,9 @@ is 3.2 h^2 + 208 h - 4A = 0.
    * - Die, with a 1.08 um margin
      - 153.522 x 126.360 um
    * - Cells in the core
-     - 60.7% synthesized, 66.2% after the scan swap, 68.9% placed (CI
-       floorplan check at 106d1a2), 71.1% final (13,748.9 um2)
+     - 60.7% synthesized, 66.2% after the scan swap, 69.2% placed
+       (13,000.3 um2 with the taps) and 72.3% final (13,594.8 um2 without
+       them) in build ``fl-c0413ba``
 
 The scan swap makes each of the 14,355 flops 0.27 um wider (an SDFH against the
 DFFHQN of the same drive), 1,046.5 um2 in all. At two engines the floorplan
@@ -1175,7 +1176,8 @@ cells of placement, the clock tree and repair.
    * - Die, with a 1.08 um margin
      - 167.724 x 144.180 um
    * - Cells in the core
-     - 68.5% placed (16,208.7 um2)
+     - 68.5% placed (16,112.6 um2 with the taps) and 71.5% final
+       (16,823.0 um2 without them) in build ``fl-e3-c0413ba``
 
 Tile pins
 ~~~~~~~~~
@@ -1187,7 +1189,7 @@ interface and spreads them over the whole edge, at least 0.9 x 153.522 x 2 /
 664 = 0.42 um apart, because groups packed at one place overflowed the top's
 routing at the tile edge. Each group then lands near the spine logic it
 connects to. The positions below are those of the final tile layout of build
-``fl-8d39250``, written by ``scripts/pin_table.py`` from the final DEF:
+``fl-c0413ba``, written by ``scripts/pin_table.py`` from the final DEF:
 
 .. list-table:: Tile pin groups, x along the pin edge
    :header-rows: 1
@@ -1470,7 +1472,7 @@ chains invert. Chains do not mix clocks, hold at most 2,000 flops, and start and
 end at top-level ports. The top has 80 chains (``scan_in[79:0]`` and
 ``scan_out[79:0]``).
 
-.. list-table:: Scan chains at two engines, lengths of build ``p23`` with the tile of ``so-tile3``
+.. list-table:: Scan chains at two engines, lengths of build ``fl-c0413ba``
    :header-rows: 1
    :widths: 20 50 30
 
