@@ -166,7 +166,7 @@ The positions above are those of release 1.x. The faster grade (three engines a
 tile, release 2.0) has a block of 687.204 x 422.550 um with the same pins on the
 same edges and layers, except that the scan interface has 96 chains, and the
 south edge's centre is at x = 343.6 um. The positions of its final layout (build
-``fl-e3-c0413ba``) are below, written by ``scripts/pin_table.py`` from the final
+``fl-e3-737e04a``) are below, written by ``scripts/pin_table.py`` from the final
 DEF, and its hand-off LEF gives each bit.
 
 .. list-table:: Pins of the faster grade
@@ -515,7 +515,7 @@ Every tile flop is on a chain.
 The faster grade has 96 chains. Chain 10t + p (0 to 79) is chain p of tile t,
 of 1,763 or 1,764 flops, with one spine flop beside its output (1,764 or 1,765
 flops). Chains 80 to 94 hold the other spine flops on ``clk`` (1,272 each), and
-chain 95 the ring's 213 flops on ``ring_clk`` (build ``fl-e3-c0413ba``).
+chain 95 the ring's 213 flops on ``ring_clk`` (build ``fl-e3-737e04a``).
 
 .. list-table:: Test modes
    :header-rows: 1

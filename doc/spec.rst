@@ -1177,7 +1177,7 @@ cells of placement, the clock tree and repair.
      - 167.724 x 144.180 um
    * - Cells in the core
      - 68.5% placed (16,112.6 um2 with the taps) and 71.5% final
-       (16,823.0 um2 without them) in build ``fl-e3-c0413ba``
+       (16,806.4 um2 without them) in build ``fl-e3-737e04a``
 
 Tile pins
 ~~~~~~~~~

@@ -11,18 +11,18 @@ sse_tile,bench_quarter_end_ns,15511.9
 sse_tile,bench_quarter_start_ns,9386.1
 sse_tile,bench_workload_end_ns,5229.9
 sse_tile,bench_workload_start_ns,3698.5
-sse_tile,cell_area_um2,13748.9
-sse_tile,core_area_um2,19337.6
-sse_tile,die_area_um2,19945.8
+sse_tile,cell_area_um2,13594.8
+sse_tile,core_area_um2,18799.2
+sse_tile,die_area_um2,19399
 sse_tile,excepted_endpoints,0
 sse_tile,exceptions,4
-sse_tile,hold_slack_ns,0.004349
+sse_tile,hold_slack_ns,0.003442
 sse_tile,period_ns,0.709
-sse_tile,power_mw,56.9602
-sse_tile,setup_slack_ns,0.018558
-sse_tile,synth_cells,83633
+sse_tile,power_mw,56.5699
+sse_tile,setup_slack_ns,0.016006
+sse_tile,synth_cells,79873
 sse_tile,timed_endpoints,57742
-sse_tile,wire_length_um,616000
+sse_tile,wire_length_um,680600
 sse_tile_e3,bench_cycles,13842
 sse_tile_e3,bench_idle_end_ns,1528.2
 sse_tile_e3,bench_idle_start_ns,110.2
