@@ -7,7 +7,15 @@ read_constraints layout
 set_wire_values
 
 # of the 650 ps insertion limit the plan gives the top 350 ps up to the tiles' clock pins, root gates included
-set_cts_config -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L} -root_buf BUFx12f_ASAP7_75t_L
+# At two engines the snapshot input gate's branch, which reaches from the west edge to bank B, was built
+# with a BUFx6f level at 124 ps of slew, and the whole tree was balanced up to its 734 ps. BUFx16f gives
+# that branch a stronger cell (597 ps at most in the tree's estimate), while at three engines the same
+# list made the tree later (694 against 635 ps), so there it stays out.
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+if {$engines == 2} {
+  lappend clock_buffers BUFx16f_ASAP7_75t_L
+}
+set_cts_config -buf_list $clock_buffers -root_buf BUFx12f_ASAP7_75t_L
 # the buffer banks' capture flops stand packed in the banks' pin bands; leaf clusters of 32 of them over
 # 30 um with 75 um of wire reached 64 ps of clock slew at TT after routing, against 60, so the clusters
 # are held to 20 flops within 20 um and the sinks to 60 ps in the tree's own estimate

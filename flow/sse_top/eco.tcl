@@ -113,10 +113,13 @@ proc pin_location {pin} {
 }
 
 # timing rounds on the routed top, with the router redoing only the nets that changed. A round runs only
-# on a setup miss, on hold within the top's hold margin (see clock.tcl), on a slew or load over its limit
-# or on an input port without its buffer, since a round on a clean route moves cells and wires for
-# nothing and lost 25 ps on the tile. A buffer halfway along a long net can leave its own input over the
-# limit (run p21), so the rounds go on, three at most, until the extraction is clean.
+# on setup or hold within the top's margins (see clock.tcl), on a slew or load over its limit or on an
+# input port without its buffer, since a round on a clean route moves cells and wires for nothing and
+# lost 25 ps on the tile. Flat timing refers the port budgets to the block's mean arrival, up to 10 ps
+# from the top's, so setup under its margin calls for another round (res_out_ready ended a round at
+# +1.8 ps in the top's timing and -2.2 ps in flat timing at two engines). A buffer halfway along a long
+# net can leave its own input over the limit (run p21), so the rounds go on, three at most, until the
+# extraction is clean.
 set eco_rounds 3
 set round 0
 while {1} {
@@ -131,7 +134,7 @@ while {1} {
   puts "eco: round $round setup $routed_setup hold $routed_hold overloaded nets [dict size $routed_overloads] unbuffered inputs [llength $routed_ports] hold endpoints [llength $routed_hold_pins]"
   # hold within the margin calls for the first round only, as later ones would not gain it back
   set hold_floor [expr {$round == 0 ? $hold_margin : 0}]
-  if {!($routed_setup < 0 || $routed_hold < $hold_floor || [dict size $routed_overloads] > 0 || [llength $routed_ports] > 0)} {
+  if {!($routed_setup < $setup_margin || $routed_hold < $hold_floor || [dict size $routed_overloads] > 0 || [llength $routed_ports] > 0)} {
     break
   }
   if {$round == $eco_rounds} {
@@ -196,6 +199,57 @@ while {1} {
 if {$round == 0} {
   file delete -force $build/eco_drc.rpt
 }
+
+# The repairs work from the estimates of global routing and can come to rest with setup under the margin
+# on the extraction (res_out_ready's skid flag at +1.6 ps on two engines, behind three hold buffers in
+# RVT). Cells on those paths then take the next faster threshold of the same footprint, which leaves the
+# wires as they are, and a swap stands only where it gains the path and keeps the worst hold.
+proc faster_master {name} {
+  foreach {from to} {_ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_SL} {
+    if {[string match *$from $name]} {
+      return [[ord::get_db] findMaster [string range $name 0 end-[string length $from]]$to]
+    }
+  }
+  return NULL
+}
+proc endpoint_slack {pin} {
+  set path_end [lindex [find_timing_paths -path_delay max -to $pin -group_path_count 1] 0]
+  return [expr {[$path_end slack] * 1e12}]
+}
+set swaps 0
+set hold_floor [expr {min([sta::worst_slack -min], $hold_margin)}]
+foreach path_end [find_timing_paths -path_delay max -slack_max $setup_margin -group_path_count 20 \
+    -endpoint_path_count 1] {
+  set endpoint [$path_end endpoint]
+  foreach pin [[$path_end path] pins] {
+    set slack [endpoint_slack $endpoint]
+    if {$slack >= $setup_margin} {
+      break
+    }
+    if {[$pin instance] eq "NULL"} {
+      continue
+    }
+    set inst [[ord::get_db_block] findInst [get_full_name [$pin instance]]]
+    if {$inst eq "NULL"} {
+      continue
+    }
+    set old [$inst getMaster]
+    set new [faster_master [$old getName]]
+    if {$new eq "NULL"} {
+      continue
+    }
+    $inst swapMaster $new
+    set gained [endpoint_slack $endpoint]
+    if {$gained > $slack && [sta::worst_slack -min] >= $hold_floor} {
+      puts [format "eco: %s %s to %s, %s %.1f to %.1f ps" [$inst getName] [$old getName] [$new getName] \
+        [get_full_name $endpoint] $slack $gained]
+      incr swaps
+    } else {
+      $inst swapMaster $old
+    }
+  }
+}
+puts "eco: threshold swaps $swaps"
 
 save_stage 6_final
 write_def $build/final.def
