@@ -51,8 +51,8 @@ its place in the fold from its ``tile_id`` input.
      - 630.396 x 386.910 um (1.63:1), tiles of 153.522 x 126.360 um
    * - Standard cells, synthesized and in the final layout, without taps and
        fill
-     - tile 79,873 and 91,148, top 76,861 and 116,569, block 715,845 and
-       845,753
+     - tile 79,873 and 91,148, top 76,861 and 108,742, block 715,845 and
+       837,926
    * - Registers
      - 14,355 a tile, 18,134 in the top, 132,974 in the block
 
@@ -981,7 +981,7 @@ tie cells) is counted with the units. Areas are the cells' LEF outlines.
      - 144,768
      - 18,799.2
 
-.. list-table:: Cells of ``sse_top`` without its tiles: ``build/sse_top/synth.v`` and ``final.v`` of build ``fl-c0413ba``
+.. list-table:: Cells of ``sse_top`` without its tiles: ``build/sse_top/synth.v`` and ``final.v`` of build ``rel11``
    :header-rows: 1
    :widths: 27 21 10 10 10 11 11
 
@@ -998,49 +998,49 @@ tie cells) is counted with the units. Areas are the cells' LEF outlines.
      - 1,459
      - 750.8
      - 4,785
-     - 863.7
+     - 860.9
    * - Snapshot buffer, and 4 SRAMs
      - ``u_snap_buf``
      - 6,896
      - 2,627
      - 1,075.0
-     - 6,896
-     - 1,308.6
+     - 6,889
+     - 1,293.6
    * - Scheduler
      - ``u_sched``
      - 10,356
      - 2,563
      - 1,501.4
-     - 10,284
-     - 1,710.6
+     - 10,294
+     - 1,697.0
    * - Broadcast spine
      - ``u_bcast``
      - 1,701
      - 832
      - 296.4
-     - 1,694
-     - 391.8
+     - 1,689
+     - 373.9
    * - Factor park, and 8 SRAMs
      - ``u_park_control``, ``u_park_gate``, ``g_park[0]`` to ``g_park[7]``
      - 24,043
      - 5,206
      - 3,302.8
-     - 24,037
-     - 3,742.1
+     - 24,036
+     - 3,713.9
    * - Vector store, and 2 SRAMs
      - ``u_vstore``, ``u_vstore_gate``
      - 26,643
      - 4,712
      - 3,788.2
-     - 26,553
-     - 4,261.9
+     - 26,548
+     - 4,192.6
    * - Result output
      - ``u_res_out``, ``u_output_gate``
      - 1,158
      - 340
      - 190.2
-     - 1,156
-     - 217.0
+     - 1,158
+     - 218.3
    * - Ring and its core side
      - ``u_ring``, ``u_config``, ``saturation_event``
      - 1,180
@@ -1054,22 +1054,22 @@ tie cells) is counted with the units. Areas are the cells' LEF outlines.
      - 93
      - 33
      - 16.4
-     - 99
-     - 19.6
+     - 96
+     - 18.9
    * - Buffers and inverters added in layout
      -
      -
      -
      -
-     - 37,593
-     - 3,662.3
+     - 29,999
+     - 2,830.6
    * - Clock tree
      -
      -
      -
      -
-     - 2,138
-     - 272.3
+     - 1,914
+     - 290.5
    * - Tie cells at tile pins (``tile_id``, and the exchange inputs that tiles
        0 and 7 do not use)
      -
@@ -1083,8 +1083,8 @@ tie cells) is counted with the units. Areas are the cells' LEF outlines.
      - 76,861
      - 18,134
      - 11,101.3
-     - 116,569
-     - 16,663.4
+     - 108,742
+     - 15,703.7
    * - Taps
      -
      -
@@ -1097,8 +1097,8 @@ tie cells) is counted with the units. Areas are the cells' LEF outlines.
      -
      -
      -
-     - 211,517
-     - 40,113.8
+     - 217,335
+     - 41,073.5
    * - Macros: the 14 SRAMs of the units above and the 8 tiles
      - ``u_tile0`` to ``u_tile7``
      - 22
@@ -1111,7 +1111,7 @@ tie cells) is counted with the units. Areas are the cells' LEF outlines.
      - 76,883
      - 18,134
      - 11,101.3
-     - 338,133
+     - 336,124
      - 57,069.5
 
 The areas leave out the macros. The SRAMs take 17,512.2 um2 by their outlines
