@@ -163,7 +163,7 @@ tables are written by ``scripts/pin_table.py`` from the final DEF.
      - 311.3 to 319.4
 
 The positions above are those of release 1.x. The faster grade (three engines a
-tile, release 2.0) has a block of 687.204 x 422.550 um with the same pins on the
+tile, release 2.1) has a block of 687.204 x 422.550 um with the same pins on the
 same edges and layers, except that the scan interface has 96 chains, and the
 south edge's centre is at x = 343.6 um. The positions of its final layout (build
 ``fl-e3-737e04a``) are below, written by ``scripts/pin_table.py`` from the final
@@ -232,34 +232,34 @@ tree must allow for.
      - Run
    * - ``clk`` period
      - 709 ps at SS, 0.63 V, 100 C, and 10 ns in ``shift``
-     - slack of the top: setup +6.6 ps, hold +9.3 ps. Tile: +18.6 ps,
-       +4.3 ps
-     - ``so-top6``, ``so-tile4``
+     - slack of the top: setup +23.7 ps, hold +6.7 ps. Tile: +16.0 ps,
+       +3.4 ps
+     - ``so-top8``, ``so-tile6``
    * - ``ring_clk`` period
      - 10 ns
      -
      -
    * - Insertion from the ``clk`` pin to any flop
      - at most 650 ps
-     - 593.0 ps
-     - ``p27``
+     - 567.0 ps
+     - ``rel11``
    * - Skew over all flops on ``clk``
      - at most 120 ps
-     - 99.7 ps
-     - ``p27``
+     - 69.3 ps
+     - ``rel11``
    * - ``clk`` pin to a tile's clock pin, root gate included
      - at most 350 ps
-     - 266.5 to 319.8 ps
-     - ``p27``
+     - 288.1 to 303.9 ps
+     - ``rel11``
    * - Clock slew at register clock pins, TT
      - at most 60 ps
-     - top 45.7 ps, tile 37.8 ps
-     - ``so-top6``, ``so-tile4``
+     - top 35.7 ps, tile 39.3 ps
+     - ``so-top8``, ``so-tile6``
 
 The constraints add 21 ps of setup and 8 ps of hold uncertainty to both clocks
 and derate cell and wire delays by 5% either way (10% for the SRAMs, whose
 views are typical only). Flat timing of the whole block with every tile's own
-netlist gives setup +1.9 ps and hold +6.0 ps (build ``p27``).
+netlist gives setup +5.7 ps and hold +5.0 ps (build ``rel11``).
 
 The port budgets are set in the constraints. An input's budget is the time the
 driving neighbour may take after the clock edge, and an output's budget is the

@@ -644,7 +644,7 @@ alone are not forced (the snapshot buffer's output gate and the four quarter
 gates of the beat assembly), because nothing behind them is reset. Each tile's
 root gate takes the force from a copy of the force register of its own, loaded
 from the same next value and placed beside the gate, since a root gate is
-clocked about 420 ps ahead of the spine's registers and leaves its enable too
+clocked more than 200 ps ahead of the spine's registers and leaves its enable too
 little of the cycle to cross the die.
 
 .. list-table:: Reset of one domain alone
@@ -716,9 +716,10 @@ Clock tree
 ~~~~~~~~~~
 
 The clock pin stands at the middle of the south edge. The tree's trunk runs from
-it north into the spine and splits east and west, with leaf buffers of BUFx12f,
-BUFx6f and BUFx4 in LVT. Each tile's root gate stands in the spine beside the
-tile's clock pin (3 to 9 um from it in build ``p23``), so
+it north into the spine and splits east and west, with buffers of BUFx12f,
+BUFx6f and BUFx4 in LVT, and at two engines BUFx16f as well, which the long
+branch of the snapshot input gate needs to stay within the insertion limit.
+Each tile's root gate stands in the spine beside the tile's clock pin, so
 the wire from the gate into the tile is short. The spine groups' root gates are
 placed with their loads. The tree builder takes each
 tile clock pin's insertion from the tile's Liberty view, the clock tree paths
@@ -737,7 +738,7 @@ of the period of the mean. The top's timing
 repairs keep 10 ps of setup and hold margin, the bound that the project's clock
 check sets between the two mean arrivals.
 
-.. list-table:: Measured clock tree, flat timing of both levels at SS (build ``p27``, commit 6f73a88)
+.. list-table:: Measured clock tree, flat timing of both levels at SS (build ``rel11``, commit 95d2331)
    :header-rows: 1
    :widths: 60 20 20
 
@@ -745,22 +746,22 @@ check sets between the two mean arrivals.
      - Measured
      - Limit
    * - Block clock pin to any flop, latest
-     - 593.0 ps (631.4 ps late arrival)
+     - 567.0 ps (609.1 ps late arrival)
      - 650 ps
-   * - Skew over all 132,752 flops on ``clk``
-     - 99.7 ps
+   * - Skew over all 132,753 flops on ``clk``
+     - 69.3 ps
      - 120 ps
    * - Block clock pin to a tile clock pin
-     - 266.5 to 319.8 ps
+     - 288.1 to 303.9 ps
      - 350 ps
    * - Tile clock pin to a tile flop
-     - 226.2 to 254.9 ps, mean 236.3 ps
+     - 222.8 to 258.5 ps, mean 237.2 ps
      - 300 ps
    * - Mean arrival, top's registers and whole block
-     - 537.4 and 532.9 ps
+     - 522.7 and 531.9 ps
      - 10 ps apart
    * - SRAM clock pins
-     - 529.3 to 548.1 ps
+     - 514.6 to 553.8 ps
      -
 
 Arrivals are the midpoint of the early and late arrival with the 5% derates,
