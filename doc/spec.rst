@@ -1425,12 +1425,12 @@ the tiles' own pitch.
 Measured power and drop
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The figures below come from the clean-checkout build of commit 6f73a88, from
+The figures below come from build ``rel11`` of release 1.1, from
 sign-off at the typical corner and from ``make power`` (testbench activity on
 the final netlists of both levels, at the typical corner). Every figure that
 includes SRAM power is an estimate.
 
-.. list-table:: Power and static drop (runs ``so-tile4``, ``so-top6`` and ``pw-p27``)
+.. list-table:: Power and static drop (runs ``so-tile7``, ``so-top8-levels`` and ``pw-rel11``)
    :header-rows: 1
    :widths: 50 25 25
 
@@ -1438,25 +1438,25 @@ includes SRAM power is an estimate.
      - Measured
      - Limit
    * - Standard cells at full load, the workload's steady-state window
-     - 505.4 mW (tiles 463.3, top 42.1)
+     - 507.5 mW (tiles 464.8, top 42.7)
      -
    * - SRAMs at full load, 12 enabled and 2 disabled (estimate)
      - 16.1 mW by each macro's enabled share of the window
      -
    * - Idle standard-cell power
-     - 15.5 mW, 3.1% of full load
+     - 16.1 mW, 3.2% of full load
      - 15%
    * - Standard-cell power at a quarter of the snapshot rate
-     - 160.7 mW, 31.8% of full load
+     - 161.6 mW, 31.8% of full load
      - 40%
    * - SRAMs enabled while idle
      - none
      - none
    * - Power priced by sign-off's drop analysis (estimate)
-     - tile 56.96 mW; top 601.1 mW
+     - tile 56.57 mW; top 598.6 mW
      -
    * - Static drop at full load, VDD / VSS
-     - tile 0.28% / 0.24%; top 1.54% / 1.68%
+     - tile 0.28% / 0.22%; top 1.70% / 1.71%
      - 0.4%; 2.0%
 
 Sign-off prices each enabled buffer macro at 11.9 mW and each park macro at

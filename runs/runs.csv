@@ -147,3 +147,33 @@ ho-e3-29b3cf1,both,rel2 (checkout moved to 29b3cf1),make ENGINES=3 handoff: 18 o
 so-e3-tile2-release,sse_tile,rel2,signoff run --release: SIGNOFF PASS (27 checks; record 26 of 26),10.8,0,1.2,,0,24327.7,114317,release_2.0.rst
 hb-e3-29b3cf1,sse_tile,rel2,make ENGINES=3 handoff-bad: 7 of 7 damaged copies caught,,,,,,,,release_2.0.rst
 ho-29b3cf1,both,rel2 (release 1.x),signoff --only slack at both levels then make handoff: 18 of 18 read-back checks pass with the grade-aware hand-off environment,,,,,,,,release_2.0.rst
+syn-e3-round1,sse_tile,uncommitted RTL before 3da0674 (ENGINES=3),synthesis of the first rounding RTL (second micro-rotation's terms from x1): 105945 cells; internal -90.6 ps; above the 105000 bar,-179,,,,,,105945,arithmetic_bias.rst
+syn-e3-round,sse_tile,3da0674 (ENGINES=3),synthesis of the rounding RTL (second terms from the stage's inputs): 100283 cells; internal +0.9 ps,-109,,,,,14224.0,100283,arithmetic_bias.rst
+syn-e2-round,sse_tile,3da0674,synthesis of the rounding RTL: 79873 cells; internal +1.8 ps,-102,,,,,11403.8,79873,arithmetic_bias.rst
+fl-c0413ba,sse_tile,c0413ba,flow to final and GDS; no router marker,15.6,0,5.0,,0,18799.2,144768,release_2.1.rst
+fl-c0413ba,sse_top,c0413ba,flow to final and GDS; no router marker; one post-route round,16.7,0,9.1,,0,229774.0,338133,release_2.1.rst
+so-tile6,sse_tile,8d39250 layouts (final DEF equal to fl-c0413ba and rel11),signoff run --record: SIGNOFF PASS (27 checks; drop 0.282%; 56.57 mW; port skew 18.6 ps; clock slew 39.3 ps),16.0,0,3.4,,0,19399.0,91148,release_2.1.rst
+so-e3-tile-c0413ba,sse_tile,c0413ba (ENGINES=3),signoff run: SIGNOFF FAIL on slack alone: hold -4.8 ps at SS from snap_data[61] to snap_data_q[61],,,-4.8,,0,,,release_2.1.rst
+fl-e3-737e04a,sse_tile,737e04a (ENGINES=3),flow to final and GDS; no router marker; buffers only ahead of extraction-hold-failing endpoints,4.1,0,2.4,,0,23513.4,189448,release_2.1.rst
+fl-e3-737e04a,sse_top,737e04a (ENGINES=3),flow to final and GDS; no router marker; one post-route round,15.0,0,10.0,,0,275162.3,369283,release_2.1.rst
+rel11,both,ab4195e (build lost with the machine; rebuilt at 8 threads),release 1.x to GDS: 4 files equal runs/layouts_1.1.sha256 of c0413ba; clock check FAIL: insertion 701.1 ps; skew 148.6 ps; mean arrival of the top +27.7 ps from the block's; block pin to tile pin 376.4 ps,16.7,0,9.1,,0,229774.0,338133,release_2.1.rst
+ck-a,sse_top,rel11 placement,tree alone at the flow's settings: latency 350.4 to 734.2 ps; tree skew 127.0 ps,,,,,,,,release_2.1.rst
+ck-b,sse_top,rel11 placement,tree alone with -sink_buffer_max_cap_derate 0.25: unchanged (734.2 ps),,,,,,,,release_2.1.rst
+ck-c,sse_top,rel11 placement,tree alone with BUFx16f in the cells: latency 307.4 to 596.6 ps; tree skew 66.6 ps,,,,,,,,release_2.1.rst
+ck-d,sse_top,rel11 placement,tree alone with -max_slew 60: latency 313.6 to 668.5 ps; tree skew 111.8 ps,,,,,,,,release_2.1.rst
+ck-e3-c,sse_top,rel21 placement (ENGINES=3),tree alone with BUFx16f in the cells: latency 396.8 to 693.8 ps against 339.7 to 635.2 at the flow's settings; not taken,,,,,,,,release_2.1.rst
+fl-e2-16f,sse_top,uncommitted (BUFx16f at two engines),flow from the tree to final: clock check passes (567.0 ps; skew 69.3 ps); flat setup -2.2 ps from res_out_ready to u_res_out.stored[0],1.8,0,9.7,,0,229774.0,335993,release_2.1.rst
+fl-95d2331,sse_top,95d2331,flow from the tree to final and GDS: rounds 2 and 3 at +1.6 ps; 8 threshold swaps; no router marker,11.1,0,9.7,,0,229774.0,336124,release_2.1.rst
+ms-rel11,both,rel11 (top of 95d2331),own checks: flat +5.7 / +5.0 ps; insertion 567.0 ps; skew 69.3 ps; mean arrivals 9.2 ps apart; gated 99.11%; SLVT 15.1%; scan 80 chains longest 1796; reset-x pass,5.7,0,5.0,,,,,release_2.1.rst
+rel21,both,ab4195e (ENGINES=3; top's final rebuilt at 95d2331 to the same DEF),faster grade to GDS: tile and top no router marker,4.1,0,2.4,,0,23513.4,189448,release_2.1.rst
+ms-rel21,both,rel21,own checks: flat +4.1 / +2.4 ps; insertion 603.8 ps; skew 84.1 ps; mean arrivals 1.4 ps apart; gated 99.26%; SLVT 13.0%; scan 96 chains longest 1765; reset-x pass,4.1,0,2.4,,,,,release_2.1.rst
+so-e3-tile3,sse_tile,rel21,signoff run --record: SIGNOFF PASS (26 checks; drop 0.219% / 0.216%; 77.51 mW; port skew 16.6 ps; clock slew 32.7 ps),10.6,0,1.3,,0,24182.4,113215,release_2.1.rst
+mu-rel11,sse_top,rel11 RTL,signoff run --only mutants: 27 of 30 and 17 of 20 caught (76.7% by the main bench alone),,,,,,,,release_2.1.rst
+mu-rel21,sse_top,rel21 RTL (ENGINES=3),signoff run --only mutants: 27 of 30 and 17 of 20 caught (76.7% by the main bench alone),,,,,,,,release_2.1.rst
+so-top8,sse_top,rel11 (top of 95d2331),signoff run --record: SIGNOFF FAIL on levels alone (no run of this machine had judged the tile's GDS); 28 checks pass; its power (146.0 mW) and drop (1.47% / 1.57%) leave out the tiles,23.7,0,6.7,,0,243906.5,108742,release_2.1.rst
+so-e3-top3,sse_top,rel21,signoff run --record: SIGNOFF PASS (29 checks; drop 1.82% / 1.71%; 776.7 mW; port skew 34.5 ps; clock slew 36.6 ps),9.1,0,9.6,,0,290378.1,115568,release_2.1.rst
+pw-rel11,sse_top,rel11,make power: idle 3.18% and quarter 31.8% of 507.5 mW cells; 523.7 mW with SRAMs estimated; no SRAM enabled at idle,,,,,,,,release_2.1.rst
+pw-rel21,sse_top,rel21,make ENGINES=3 power: idle 2.32% and quarter 31.9% of 689.6 mW cells; 710.7 mW with SRAMs estimated; no SRAM enabled at idle,,,,,,,,release_2.1.rst
+so-tile7,sse_tile,rel11,signoff run --record: SIGNOFF PASS (27 checks; every recorded figure equal to so-tile6; drop 0.282% / 0.224%; mutants 26 of 30 and 19 of 20),16.0,0,3.4,,0,19399.0,91148,release_2.1.rst
+so-top8-levels,sse_top,rel11 (top of 95d2331),signoff run --only levels;power;ir --record after so-tile7: SIGNOFF PARTIAL; levels power ir pass; 598.6 mW; drop 1.70% / 1.71%,,,,,,,,release_2.1.rst
+ho-rel11,both,rel11,make handoff: 18 of 18 read-back checks pass,,,,,,,,release_2.1.rst

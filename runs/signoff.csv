@@ -35,18 +35,18 @@ sse_tile_e3,bench_quarter_end_ns,10845.2
 sse_tile_e3,bench_quarter_start_ns,6761.4
 sse_tile_e3,bench_workload_end_ns,4198.3
 sse_tile_e3,bench_workload_start_ns,3177.4
-sse_tile_e3,cell_area_um2,16792.2
-sse_tile_e3,core_area_um2,23656.7
-sse_tile_e3,die_area_um2,24327.7
+sse_tile_e3,cell_area_um2,16806.4
+sse_tile_e3,core_area_um2,23513.4
+sse_tile_e3,die_area_um2,24182.4
 sse_tile_e3,excepted_endpoints,0
 sse_tile_e3,exceptions,4
-sse_tile_e3,hold_slack_ns,0.001249
+sse_tile_e3,hold_slack_ns,0.001309
 sse_tile_e3,period_ns,0.709
-sse_tile_e3,power_mw,77.7433
-sse_tile_e3,setup_slack_ns,0.010752
-sse_tile_e3,synth_cells,101767
+sse_tile_e3,power_mw,77.5079
+sse_tile_e3,setup_slack_ns,0.010645
+sse_tile_e3,synth_cells,100283
 sse_tile_e3,timed_endpoints,70964
-sse_tile_e3,wire_length_um,716015
+sse_tile_e3,wire_length_um,748280
 sse_top,bench_cycles,16845
 sse_top,bench_idle_end_ns,1528.2
 sse_top,bench_idle_start_ns,110.2
@@ -59,19 +59,19 @@ sse_top,bench_quarter_end_ns,15511.9
 sse_top,bench_quarter_start_ns,9386.1
 sse_top,bench_workload_end_ns,5229.9
 sse_top,bench_workload_start_ns,3698.5
-sse_top,cell_area_um2,15849.4
-sse_top,core_area_um2,79444.5
-sse_top,die_area_um2,249250
+sse_top,cell_area_um2,15703.7
+sse_top,core_area_um2,78603.8
+sse_top,die_area_um2,243907
 sse_top,excepted_endpoints,424
 sse_top,exceptions,10
-sse_top,hold_slack_ns,0.009341
+sse_top,hold_slack_ns,0.006748
 sse_top,max_delays_ns,0.709
 sse_top,period_ns,0.709
-sse_top,power_mw,601.118
-sse_top,setup_slack_ns,0.006636
-sse_top,synth_cells,79178
-sse_top,timed_endpoints,83674
-sse_top,wire_length_um,1.88625e+06
+sse_top,power_mw,598.566
+sse_top,setup_slack_ns,0.023685
+sse_top,synth_cells,76861
+sse_top,timed_endpoints,83678
+sse_top,wire_length_um,1.86984e+06
 sse_top_e3,bench_cycles,13842
 sse_top_e3,bench_idle_end_ns,1528.2
 sse_top_e3,bench_idle_start_ns,110.2
@@ -84,16 +84,16 @@ sse_top_e3,bench_quarter_end_ns,10845.2
 sse_top_e3,bench_quarter_start_ns,6761.4
 sse_top_e3,bench_workload_end_ns,4198.3
 sse_top_e3,bench_workload_start_ns,3177.4
-sse_top_e3,cell_area_um2,16490.8
-sse_top_e3,core_area_um2,85925.9
-sse_top_e3,die_area_um2,291761
+sse_top_e3,cell_area_um2,16462.1
+sse_top_e3,core_area_um2,85736.1
+sse_top_e3,die_area_um2,290378
 sse_top_e3,excepted_endpoints,424
 sse_top_e3,exceptions,10
-sse_top_e3,hold_slack_ns,0.008958
+sse_top_e3,hold_slack_ns,0.009551
 sse_top_e3,max_delays_ns,0.709
 sse_top_e3,period_ns,0.709
-sse_top_e3,power_mw,777.744
-sse_top_e3,setup_slack_ns,0.016052
-sse_top_e3,synth_cells,82244
-sse_top_e3,timed_endpoints,88764
-sse_top_e3,wire_length_um,1.94933e+06
+sse_top_e3,power_mw,776.664
+sse_top_e3,setup_slack_ns,0.009112
+sse_top_e3,synth_cells,83515
+sse_top_e3,timed_endpoints,88768
+sse_top_e3,wire_length_um,1.97615e+06
