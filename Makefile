@@ -146,14 +146,14 @@ unit: engine-unit
 model:
 	python3 -m model.accuracy
 
-# every level of both grades from a clean checkout to GDS. The faster grade gets the whole sign-off at each
-# level and the project's own checks; release 1.x is built to GDS and its layouts compared with release 1.0's.
-# Every step runs, and the target fails if any of them failed. Release 1.x is laid out beside the faster
-# grade's layouts with threads of its own, and neither build shares a file with the other. Sign-off starts
-# only when both are done, and the power simulation runs beside the tile's sign-off, since the top's run alone
-# peaks near 30 GB.
+# every level of both grades from a clean checkout to GDS, then the whole sign-off and the project's own checks
+# at each level of each grade. Every step runs, and the target fails if any of them failed. Release 1.x is laid
+# out beside the faster grade with threads of its own, at the count its recorded layout hashes were built with,
+# since the placer and router repeat exactly only at a fixed thread count. Neither build shares a file with the
+# other. Sign-off starts only when both are done, and the power simulation runs beside the tile's sign-off,
+# since the top's run alone peaks near 30 GB.
 FAST_ENGINES := 3
-RELEASED_THREADS ?= 4
+RELEASED_THREADS ?= 8
 OWN_CHECKS := scan-shift reset-x flat-timing clock-check cell-check
 SIGNOFF_ARGS ?= -j 6
 LAYOUTS := final-tile views-tile gds-tile final-top gds-top
