@@ -21,13 +21,15 @@ qr:
 	$(call simulate,$(BUILD)/qr_files.f,qr_tb,$(SEED)) +ready_percent=30 +refill_delay=8000
 
 # two dwells: four cells solved against stand-ins of the tile Jacobi and the vector store, then a readout;
-# the third run fills every part to bit length 15, the largest norm
+# the third run fills every part to bit length 15, the largest norm, and the fourth leaves two or three
+# unit parts, the smallest norms above zero
 solve:
 	mkdir -p $(BUILD)
 	printf '%s\n' $(DESIGN) $(HERE)/park_tile_model.sv $(HERE)/solve_tb.sv > $(BUILD)/solve_files.f
 	$(call simulate,$(BUILD)/solve_files.f,solve_tb,$(SEED))
 	$(call simulate,$(BUILD)/solve_files.f,solve_tb,$(SEED)) +ready_percent=20
 	$(call simulate,$(BUILD)/solve_files.f,solve_tb,$(SEED)) +loud
+	$(call simulate,$(BUILD)/solve_files.f,solve_tb,$(SEED)) +quiet
 
 # the QR bench again at three engines a tile, with the package's sizing parameter changed in a copy
 engines:

@@ -30,6 +30,7 @@ module park_tile_model
   int last_dwell;
   int now;
   logic loud;
+  logic quiet;
 
   int          pending [WHEEL];
   logic        is_write [WHEEL][PER];
@@ -49,11 +50,26 @@ module park_tile_model
     return 20'(entry[14:0]) + 20'(entry[30:16]);
   endfunction
 
+  // +quiet: R(0,0) and R(15,15) are 1, and odd cells add -1 in R(0,15), so the norm exponent is -13
+  // in even cells and -12 in odd ones
+  function automatic logic [31:0] quiet_entry(input int range_cell, input int tile, input int entry);
+    if (tile == 0 && (entry == 0 || entry == 16)) begin
+      return 32'd1;
+    end
+    if (tile == 0 && entry == 1 && range_cell % 2 == 1) begin
+      return {16'hffff, 16'd0};
+    end
+    return '0;
+  endfunction
+
   // the value an entry holds after a given number of snapshots of a cell;
   // +loud sets bit 14 of both parts, so the norm exponent of a solve reaches 5
   function automatic logic [31:0] entry_value(input int range_cell, input int count, input int entry);
     if (count == 0) begin
       return '0;
+    end
+    if (quiet) begin
+      return quiet_entry(range_cell, TILE, entry);
     end
     if (loud) begin
       return {2'b01, 9'(count), 5'(range_cell), 2'b01, 3'(TILE), 5'(entry), 6'h1a};
@@ -74,6 +90,7 @@ module park_tile_model
 
   initial begin
     loud = $test$plusargs("loud");
+    quiet = $test$plusargs("quiet");
     for (int entry = 0; entry < CELLS_PER_TILE; entry++) begin
       read_cycle[entry] = entry_read_cycle(TILE, entry, TILE_ENGINES);
       write_cycle[entry] = entry_write_cycle(TILE, entry, TILE_ENGINES);

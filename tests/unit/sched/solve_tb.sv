@@ -20,6 +20,7 @@ module solve_tb;
   int refill_delay = 0;
   int ready_percent = 100;
   logic loud = 1'b0;
+  logic quiet = 1'b0;
 
   logic [1:0] buf_bank_full;
   logic [71:0] buf_bank_info;
@@ -124,8 +125,23 @@ module solve_tb;
     return word;
   endfunction
 
+  // +quiet: R(0,0) and R(15,15) are 1, and odd cells add -1 in R(0,15), so the norm exponent is -13
+  // in even cells and -12 in odd ones
+  function automatic logic [31:0] quiet_entry(input int range_cell, input int tile, input int entry);
+    if (tile == 0 && (entry == 0 || entry == 16)) begin
+      return 32'd1;
+    end
+    if (tile == 0 && entry == 1 && range_cell % 2 == 1) begin
+      return {16'hffff, 16'd0};
+    end
+    return '0;
+  endfunction
+
   function automatic logic [31:0] entry_value(input int range_cell, input int count, input int tile,
                                               input int entry);
+    if (quiet) begin
+      return quiet_entry(range_cell, tile, entry);
+    end
     if (loud) begin
       return {2'b01, 9'(count), 5'(range_cell), 2'b01, 3'(tile), 5'(entry), 6'h1a};
     end
@@ -316,6 +332,10 @@ module solve_tb;
     if ($test$plusargs("loud")) begin
       loud = 1'b1;
       $display("every part at bit length 15");
+    end
+    if ($test$plusargs("quiet")) begin
+      quiet = 1'b1;
+      $display("two or three parts of unit size");
     end
     buf_bank_full = '0;
     buf_bank_info = '0;
@@ -670,6 +690,11 @@ module solve_tb;
           expected[44:40] = 5'(cell_exponent(expect_dwell, expect_cell));
           if (loud && cell_exponent(expect_dwell, expect_cell) != 5) begin
             $display("ERROR: cell %0d has exponent %0d under +loud, not 5", expect_cell,
+                     cell_exponent(expect_dwell, expect_cell));
+            errors++;
+          end
+          if (quiet && cell_exponent(expect_dwell, expect_cell) != (expect_cell % 2 == 0 ? -13 : -12)) begin
+            $display("ERROR: cell %0d has exponent %0d under +quiet", expect_cell,
                      cell_exponent(expect_dwell, expect_cell));
             errors++;
           end
