@@ -1540,8 +1540,10 @@ self-checking and is written from this specification. A run is selected with
    * - ``ring``
      - ring read-back, banks per dwell 0, status read back during a dwell,
        updates during a dwell and before its packets, two updates in quick
-       succession (the last wins), a saturating dwell, and ``enable`` cleared
-       and set at a dwell boundary
+       succession (the last wins), a saturating dwell, ``enable`` cleared
+       and set at a dwell boundary, and a solve whose packet is read with
+       ``res_out_ready`` held high, so the V drain starts while the last
+       step's writes are still going
    * - ``reset_core``
      - ``rst_n`` alone in mid-line while packets leave, beats offered after
        assertion and release by a source that is not reset, configuration

@@ -75,17 +75,23 @@ Results
    * - ``sse_tile.toml``
      - 26 / 30, 19 / 20
      - 27 / 30, 20 / 20
-     - ``build/mut_tile`` (commit 1f86911)
+     - ``mu-tile-adfd1d5``
    * - ``sse_tile_e3.toml``
      - 27 / 30, 18 / 20
      - 28 / 30, 20 / 20
-     - ``build/mut_tile_e3`` (commit 1f86911)
+     - ``mu-e3-tile-adfd1d5``
    * - ``sse_top.toml``, ``sse_top_e3.toml``
      - 27 / 30, 17 / 20 each
      - not run
      -
 
 By the design's own bench alone, the figure at a release, the draw over all
-modules stays at 86.7% at two engines and 90.0% at three. The top's mutation runs and the
-``bench`` and ``coverage`` checks of the top after the ring change were not run,
-so the faster grade's mutant 24 is shown caught by the prebuilt benches only.
+modules stays at 86.7% at two engines and 90.0% at three. The tile runs were
+made in a checkout whose RTL, benches, cases and configurations equal those of
+commit adfd1d5.
+
+With the new ``ring`` case, ``signoff run --only lock,design,bench`` passes
+every run of the main bench at both grades' tops (``bb-ring``, ``bb-e3-ring``).
+The top's mutation check and its coverage were not run again after the ring
+change, so the faster grade's mutant 24 is shown caught by the prebuilt mutant
+benches only.
