@@ -95,7 +95,7 @@ Review of the plan
        (passes, ``so-tile3`` and ``so-tile4``); top 2.26% on VDD and 2.30%
        on VSS with the bump-fed M8 and M9 meshes (``so-top5``), then 1.54%
        and 1.68% with M7 dense over the tiles (passes, ``so-top6``); release
-       1.1 1.70% and 1.71% (``so-top8-levels``), release 2.1 1.82% and 1.71%
+       1.1 1.70% and 1.71% (``so-top10``), release 2.1 1.82% and 1.71%
        (``so-e3-top3``)
        (``runs/top_power_grid.rst``)
    * - 8

@@ -234,7 +234,7 @@ tree must allow for.
      - 709 ps at SS, 0.63 V, 100 C, and 10 ns in ``shift``
      - slack of the top: setup +23.7 ps, hold +6.7 ps. Tile: +16.0 ps,
        +3.4 ps
-     - ``so-top8``, ``so-tile6``
+     - ``so-top10``, ``so-tile8``
    * - ``ring_clk`` period
      - 10 ns
      -
@@ -254,7 +254,7 @@ tree must allow for.
    * - Clock slew at register clock pins, TT
      - at most 60 ps
      - top 35.7 ps, tile 39.3 ps
-     - ``so-top8``, ``so-tile6``
+     - ``so-top10``, ``so-tile8``
 
 The constraints add 21 ps of setup and 8 ps of hold uncertainty to both clocks
 and derate cell and wire delays by 5% either way (10% for the SRAMs, whose

@@ -1430,7 +1430,7 @@ sign-off at the typical corner and from ``make power`` (testbench activity on
 the final netlists of both levels, at the typical corner). Every figure that
 includes SRAM power is an estimate.
 
-.. list-table:: Power and static drop (runs ``so-tile7``, ``so-top8-levels`` and ``pw-rel11``)
+.. list-table:: Power and static drop (runs ``so-tile8``, ``so-top10`` and ``pw-cc11``)
    :header-rows: 1
    :widths: 50 25 25
 

@@ -22,7 +22,13 @@ solved cell must come out at e = 5:
 The other widths of the norm path were read against both ends of e (-13 and 5) and the largest norm
 (272 parts of bit length 15): the park controllers' 36-bit sums, the 39-bit total, the 17-bit rounded
 load, the signed 5-bit value shift of e + 4 and the magnitudes shifted left by up to 9 into 32 bits. The
-loud run exercises the top end. No run drives e = -13.
+loud run exercises the top end. A later run, ``+quiet`` (commit 107a80f, run ``un-quiet``), leaves two unit
+parts in even cells and three in odd ones, so the search ends at -13 and -12 and the load shifts each
+part left by 13. The bench passes, and a search that stops only below the threshold fails that run
+alone::
+
+  ERROR cycle 5658: tile 0 entry 0 loaded 00001000, expected 00002000
+  ERROR cycle 21477: dwell 0 cell 0 word 0 is 0000140800000000 last 0, expected 0000130800000000
 
 Bias of the QR arithmetic
 -------------------------

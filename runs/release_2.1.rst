@@ -216,16 +216,51 @@ The bad-input runs of the floorplan check, the layout hashes, the scan and reset
 three measurements each failed as they must on release 1.1's build. ``signoff run --early`` on the
 faster grade's placed top passed its five checks.
 
+Release 1.1 from a clean checkout
+---------------------------------
+
+Release 1.1 was built and judged once more from a fresh clone of commit 1559f5d, in a build of its own
+(``cc11``), with nothing else running on the machine. The clone ran the two-engine half of ``make
+signoff``: the layouts at 8 threads, the layout comparison, then ``make ENGINES=2 signoff-grade
+SIGNOFF_ARGS="-j 6 --record"``, which signs off the tile with ``make power`` beside it, then the top, then
+the own checks. Commit 1559f5d sets ``make signoff`` to lay out release 1.x at 8 threads; at 4 threads,
+as before, its layouts would not have matched the record. The clone has no lock to compare, so each run
+lists ``lock`` as not applicable.
+
+::
+
+  pass: 4 files equal runs/layouts_1.1.sha256
+  SIGNOFF PASS sse_tile: 26 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults, record
+  FAIL  levels       1 of 2 items passed, 0 s
+        fail pending/*: nothing fails under the pending row sse_top:levels: remove the row
+  SIGNOFF FAIL sse_top (not signed off): 27 passed; failed: levels; not applicable: lock, frozen, antenna, rebuilt, faults, record
+  SCAN_SHIFT PASS 80 chains, longest 1796 flops
+  RESET_X PASS cycles -96 to 799
+
+The tile's figures (``so-tile8``) equal those of ``so-tile7``, and the top's run (``so-top9``) passed the
+tile check of ``levels`` with the tile's own run in the same build, counting each tile at 56.57 mW
+(598.57 mW in all, drop 1.70% on VDD and 1.71% on VSS). It failed on the pending row alone, which the
+command fails when nothing fails under it. Commit 73788fb removes the row, and the top was signed off
+again on the same build, after the same tile run (``so-top10``)::
+
+  PASS  levels       1 of 1 items passed, 0 s
+  SIGNOFF PASS sse_top: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+Its figures equal ``so-top9``'s: setup +23.7 ps, hold +6.7 ps, 598.57 mW, drop 1.70% / 1.71%, port skew
+20.3 ps, mutants 27 of 30 and 17 of 20, DRC on 500 of 2,496 windows.
+
+Own checks and power of ``cc11`` equal those of ``rel11``: flat timing +5.7 / +5.0 ps, insertion
+567.0 ps, skew 69.3 ps, mean arrivals 9.2 ps apart, gated flops 99.11%, SLVT 15.1%, idle 3.18% and
+quarter rate 31.8% of 507.5 mW.
+
 Not run
 -------
 
-* One ``make signoff`` on a clean checkout, which the requirements name as the sign-off run, was not made
-  for these releases; the runs above were started one by one on one build of committed files.
+* ``make signoff`` as a whole, both grades in one run. Release 1.1's half of it ran on a clean checkout
+  (``cc11``); release 2.1's runs were started one by one on one build of committed files.
 * ``signoff run --release`` at either level; by the mutants figures a top would fail it (23 of 30 by the
   main bench alone).
 * ``make handoff-bad``, and ``make ENGINES=3 handoff``. ``make handoff`` on release 1.1 passed all 18
   read-back checks.
 * The CI steps of the benches, coverage and early sign-off on release 1.1 were not repeated by hand; the
   sign-off runs above include the benches and coverage.
-* The drop of release 1.1's top with the tiles at their own run's power is only in the partial run
-  ``so-top8-levels``.

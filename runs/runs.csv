@@ -177,3 +177,14 @@ pw-rel21,sse_top,rel21,make ENGINES=3 power: idle 2.32% and quarter 31.9% of 689
 so-tile7,sse_tile,rel11,signoff run --record: SIGNOFF PASS (27 checks; every recorded figure equal to so-tile6; drop 0.282% / 0.224%; mutants 26 of 30 and 19 of 20),16.0,0,3.4,,0,19399.0,91148,release_2.1.rst
 so-top8-levels,sse_top,rel11 (top of 95d2331),signoff run --only levels;power;ir --record after so-tile7: SIGNOFF PARTIAL; levels power ir pass; 598.6 mW; drop 1.70% / 1.71%,,,,,,,,release_2.1.rst
 ho-rel11,both,rel11,make handoff: 18 of 18 read-back checks pass,,,,,,,,release_2.1.rst
+un-quiet,sse_top,107a80f,scheduler unit bench: solve run +quiet with norm exponents -13 and -12 passes; the search that stops only below the threshold fails this run alone,,,,,,,,arithmetic_bias.rst
+cc11,both,1559f5d (clean clone),make ENGINES=2 THREADS=8 to GDS: layouts equal runs/layouts_1.1.sha256,5.7,0,5.0,,0,243906.5,108742,release_2.1.rst
+so-tile8,sse_tile,cc11,signoff run --record in make signoff-grade: SIGNOFF PASS (26 checks; lock not applicable in the clone; figures equal so-tile7),16.0,0,3.4,,0,19399.0,91148,release_2.1.rst
+pw-cc11,sse_top,cc11,make power beside so-tile8: idle 3.18% and quarter 31.8% of 507.5 mW cells; 523.7 mW with SRAMs estimated; no SRAM enabled at idle,,,,,,,,release_2.1.rst
+so-top9,sse_top,cc11,signoff run --record after so-tile8: SIGNOFF FAIL on the pending row sse_top:levels alone (nothing failed under it); 27 checks pass; 598.57 mW; drop 1.70% / 1.71%; port skew 20.3 ps,23.7,0,6.7,,0,243906.5,108742,release_2.1.rst
+ms-cc11,both,cc11,own checks in make signoff-grade: flat +5.7 / +5.0 ps; insertion 567.0 ps; skew 69.3 ps; mean arrivals 9.2 ps apart; gated 99.11%; SLVT 15.1%; scan 80 chains longest 1796; reset-x pass,5.7,0,5.0,,,,,release_2.1.rst
+mu-tile-adfd1d5,sse_tile,adfd1d5 RTL,signoff run --only mutants with the gate checks as extra bench: 27 of 30 and 20 of 20 caught (86.7% by the main bench alone),,,,,,,,mutant_tests.rst
+mu-e3-tile-adfd1d5,sse_tile,adfd1d5 RTL (ENGINES=3),signoff run --only mutants with the gate checks as extra bench: 28 of 30 and 20 of 20 caught (90.0% by the main bench alone),,,,,,,,mutant_tests.rst
+bb-ring,sse_top,0037898,signoff run --only lock;design;bench with the new ring case: 11 runs pass,,,,,,,,mutant_tests.rst
+bb-e3-ring,sse_top,0037898 (ENGINES=3),signoff run --only lock;design;bench with the new ring case: 11 runs pass,,,,,,,,mutant_tests.rst
+so-top10,sse_top,cc11 (73788fb),signoff run --record after so-tile8: SIGNOFF PASS (28 checks; lock not applicable in the clone; 598.57 mW; drop 1.70% / 1.71%; port skew 20.3 ps),23.7,0,6.7,,0,243906.5,108742,release_2.1.rst
