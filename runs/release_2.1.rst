@@ -127,8 +127,8 @@ nothing: its power (146.0 mW) and drop (1.47% and 1.57%) are those of the top's 
 The tile was therefore signed off again in this build (``so-tile7``, every recorded figure equal to
 ``so-tile6``), and the top's ``levels``, ``power`` and ``ir`` checks were run alone after it
 (``so-top8-levels``): each tile counts with its run's 56.57 mW, the top draws 598.6 mW, and the drop is
-1.70% on VDD and 1.71% on VSS against 2.0%. A partial run is not a sign-off, so release 1.1's top stays
-open (``sse_top:levels`` in ``signoff/pending``) until one whole run follows the tile's.
+1.70% on VDD and 1.71% on VSS against 2.0%. A partial run is not a sign-off, so release 1.1's top stayed
+open (``sse_top:levels`` in ``signoff/pending``) until the clean-checkout runs below.
 
 .. list-table::
    :header-rows: 1
